@@ -1,0 +1,493 @@
+Filbert-IEX specification
+=========================
+
+Filbert-IEX takes four camera pixel streams and a cluster map and puts out one
+record per cluster with four 16-bit intensities, one per color channel. The
+map gives each cluster's nominal position. A shared Kalman filter tracks how
+the scan is registered (x and y offset, yaw, scale) from fiducial beads seen in
+the pixels, and a transform turns every nominal position into an image
+position at 1/16 pixel. Each channel interpolates its own pixels there with a
+4x4 separable kernel.
+
+The block is built in IHP SG13G2 on the approved cell list at 155 MHz. One
+channel partition, ``iex_channel``, is hardened once and placed four times
+under the top level ``filbert_iex``, which holds the shared logic. Ports,
+formats and registers are in the Filbert-IEX interface document; this
+document covers the function, the arithmetic, the clocks and the physical
+plan.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - job
+   * - channel
+     - ``iex_pixel_in``
+     - input register and skid, beat and line counters, resynchronization
+   * - channel
+     - ``iex_line_buffer``
+     - five banks, write rotation, sweep, write interlock, read capture and
+       the two-word history shared by the lanes
+   * - channel
+     - ``iex_fiducial_centroid``
+     - eight window slots of moments
+   * - channel
+     - ``iex_gather_lane`` (x ``LANES``)
+     - window select, 16 + 4 multiplies, kernel tables
+   * - channel
+     - ``iex_position_queue``
+     - position queue with one entry kept for the first beat after an
+       update, sweep control
+   * - channel
+     - ``iex_channel_ring_node``
+     - ring node, channel registers, crossings
+   * - top
+     - ``iex_cmap_fifo``
+     - four two-port banks, write, position and ID read pointers, ``tlast``
+       side queue
+   * - top
+     - ``iex_transform``
+     - two positions per cycle, per-line coefficients
+   * - top
+     - ``iex_kalman``
+     - filter state and covariance, fold and measurement update
+   * - top
+     - ``iex_fiducial_scheduler``
+     - fiducial table, window commands, four-channel moment sum, centroid
+       divide
+   * - top
+     - ``iex_merger``
+     - four-channel join, ID read, output skid register
+   * - top
+     - ``iex_ring_node``
+     - ring entry and exit, top registers, table staging
+
+``LANES`` (default 2, range 1 to 3) is a parameter of ``iex_channel`` and is
+never overridden from the top. SRAMs, clock gates and synchronizers sit behind
+wrappers: ``iex_sram_sp256x64``, ``iex_sram_dp256x32``, ``iex_sram_sp256x32``,
+``iex_clock_gate`` (``sg13g2_slgcp_1``, test enable on ``scan_en``),
+``iex_sync`` and ``iex_reset_sync``.
+
+Data flow
+---------
+
+Line buffer and sweep
+~~~~~~~~~~~~~~~~~~~~~
+
+Line *n* is written into bank *n* mod 5, one 48-bit word per beat. Sweep *n*
+starts in the cycle after line *n*'s last write and reads rows *n*-3 to *n*
+(rows 0 to 3 of the sweep) one word per cycle, all four banks at the same
+address. Line *n*+1 writes bank (*n*+1) mod 5, which no sweep reads at that
+time, and line *n*+2 writes the bank of sweep *n*'s row 0, so a write into a
+bank waits (``pix_tready`` low) until the sweep that reads it is done. At full
+rate sweep *n* ends while line *n*+1 is written, so the input never waits.
+
+Read data goes from each macro straight into a capture register, and then
+into a one-word history register, so a lane sees words *k* and *k*-1 of all
+four rows. The first sweep after a core reset is the one after the fourth
+line.
+
+A sweep serves one map line. The transform gives each map line a sweep number
+(``pos_sweep``) from the transformed reference point of the line, (x = 512,
+y = Y + 0.5) for nominal line Y: ``pos_sweep`` = floor(y'ref) + 2, so the
+reference lies in the sweep's centre interval, between rows 1 and 2. Sweep
+*n* compares ``pos_sweep`` of the head map line with *n* (a signed difference
+modulo 4,096). A later line lets the sweep end at once without reading. An
+equal or earlier line is served by sweep *n*.
+
+The sweep walks words in order. For the head cluster it computes the last-tap
+word *w* (below). When *w* equals the current word, the cluster goes to a
+lane; up to ``LANES`` clusters go in one cycle, in map order. When *w* is
+ahead, the sweep moves on. When *w* is behind (coefficients changed inside the
+map line), the sweep moves its address back to *w* - 1, refills the capture
+and history registers and then issues. Clusters that need no pixels (empty
+slots, off the strip or outside the rows) are issued as soon as they are at
+the head. The sweep is done, and frees its banks, when the map line's last
+beat (``pos_last``) has been issued.
+
+Interpolation
+~~~~~~~~~~~~~
+
+For a cluster at image position (x', y') in signed 12.4, with sweep *n*:
+
+* ix = x' >> 4 (floor), fx = x' & 15; the taps are columns ix - 1 to ix + 2;
+  off the strip if ix - 1 < 0 or ix + 2 > 1023;
+* the last-tap word is w = (ix + 2) >> 2, and the first tap sits at offset
+  ix - 1 - 4(w - 1) (1 to 4) in the eight pixels of words w - 1 and w;
+* u = y' - 16(*n* - 3), taken as a signed 16-bit difference; outside the rows
+  unless 0 <= u < 48.
+
+With p[r][c] the pixel of row r and tap column c:
+
+.. code-block:: none
+
+   v[c]  = KY[u][0] p[0][c] + KY[u][1] p[1][c] + KY[u][2] p[2][c] + KY[u][3] p[3][c]
+   vr[c] = (v[c] + 8) >>> 4
+   h     = KX[fx][0] vr[0] + KX[fx][1] vr[1] + KX[fx][2] vr[2] + KX[fx][3] vr[3]
+   out   = clamp((h + 128) >>> 8, 0, 0xFFFD)
+
+All sums are exact; ``>>>`` is an arithmetic shift. KX is the Catmull-Rom
+kernel at fx/16. KY uses 4-point Lagrange interpolation through rows 0 to 3 at
+t = u/16 for u in 0 to 15 and 32 to 47, and the Catmull-Rom kernel at
+(u - 16)/16, between rows 1 and 2, for u in 16 to 31. Each weight is rounded
+to 1/256 (half away from zero), and any rounding remainder goes to the tap
+with the largest weight, so every row sums to 256.
+
+.. list-table:: Kernel weights (x 256)
+   :header-rows: 1
+
+   * - phase
+     - KX = KY[16 + phase]
+     - KY[phase]
+     - KY[32 + phase]
+   * - 0
+     - 0, 256, 0, 0
+     - 256, 0, 0, 0
+     - 0, 0, 256, 0
+   * - 1
+     - -7, 253, 10, 0
+     - 227, 46, -22, 5
+     - 3, -15, 262, 6
+   * - 2
+     - -12, 247, 23, -2
+     - 201, 86, -40, 9
+     - 5, -30, 268, 13
+   * - 3
+     - -16, 237, 39, -4
+     - 177, 122, -55, 12
+     - 8, -43, 270, 21
+   * - 4
+     - -18, 222, 58, -6
+     - 154, 154, -66, 14
+     - 10, -54, 270, 30
+   * - 5
+     - -19, 206, 78, -9
+     - 133, 182, -74, 15
+     - 12, -64, 268, 40
+   * - 6
+     - -19, 186, 100, -11
+     - 114, 205, -79, 16
+     - 14, -71, 261, 52
+   * - 7
+     - -18, 166, 122, -14
+     - 96, 225, -81, 16
+     - 15, -77, 253, 65
+   * - 8
+     - -16, 144, 144, -16
+     - 80, 240, -80, 16
+     - 16, -80, 240, 80
+   * - 9
+     - -14, 122, 166, -18
+     - 65, 253, -77, 15
+     - 16, -81, 225, 96
+   * - 10
+     - -11, 100, 186, -19
+     - 52, 261, -71, 14
+     - 16, -79, 205, 114
+   * - 11
+     - -9, 78, 206, -19
+     - 40, 268, -64, 12
+     - 15, -74, 182, 133
+   * - 12
+     - -6, 58, 222, -18
+     - 30, 270, -54, 10
+     - 14, -66, 154, 154
+   * - 13
+     - -4, 39, 237, -16
+     - 21, 270, -43, 8
+     - 12, -55, 122, 177
+   * - 14
+     - -2, 23, 247, -12
+     - 13, 268, -30, 5
+     - 9, -40, 86, 201
+   * - 15
+     - 0, 10, 253, -7
+     - 6, 262, -15, 3
+     - 5, -22, 46, 227
+
+``model/kernels.py`` generates this table.
+
+Arithmetic
+----------
+
+The filter, the transform and the centroid work on 32-bit two's-complement
+values. Additions and subtractions wrap modulo 2^32, so a Q11.20 value
+(1 sign, 11 integer and 20 fraction bits) wraps modulo 4,096 pixels or lines,
+which is exactly the wrap of the line index. Three products are used:
+
+.. code-block:: none
+
+   mul(a, b)   = (a * b + 2^19) >> 20       a, b 32-bit Q11.20; 64-bit product
+   smul(v, k)  = (v * k + 2^14) >> 15       v 32-bit, k signed 16-bit
+   recip(S)    = min(floor(2^40 / S), 2^31 - 1)   for S > 0
+
+Each keeps the low 32 bits of its result. smul(v, k) is v x (k/16) / 2048, so
+it scales a state by a distance k given in 1/16 of a line or pixel.
+
+State
+~~~~~
+
+The filter state is s = (dx, dy, a, b), all Q11.20 pixels, with a = 2048 x yaw
+and b = 2048 x scale error, the symmetric covariance P (ten values kept,
+Q11.20), and the filter's reference line ``ref`` (12 bits). The state is
+exact for lines near ``ref``; yaw and scale act on the distance from it.
+
+Transform
+~~~~~~~~~
+
+For a map line with nominal line Y (the integer part of its y), the transform
+first moves the offsets to Y:
+
+.. code-block:: none
+
+   D16 = sext16(16 (Y - ref))
+   dxT = dx - smul(a, D16)
+   dyT = dy + smul(b, D16)
+
+and then takes every position (x16, y16) of the line, in 1/16 units:
+
+.. code-block:: none
+
+   d16 = sext16(y16 - 16 Y)          0 to 15 for a cluster of this line
+   h16 = x16 - 8192
+   xq  = x16 * 2^16 + dxT - smul(a, d16)
+   yq  = y16 * 2^16 + dyT + smul(a, h16) + smul(b, d16)
+   x'  = xq >> 16,  y' = yq >> 16    (low 16 bits, signed 12.4)
+
+The reference point of the line is (x16, y16) = (8192, 16 Y + 8), and
+``pos_sweep`` = ((its y' >> 4) + 2) mod 4,096. An empty slot gives
+x' = ``0x8000``. When the filter publishes a new state, the transform
+computes dxT and dyT again and uses them from the next beat on, even inside a
+map line, and marks that beat ``pos_update``.
+
+Fold
+~~~~
+
+Moving the filter's reference by D lines (D16 = sext16(16 D)) keeps every
+transformed position, up to rounding, and carries the covariance along
+(P' = F P F^T with F[0][2] = -D/2048 and F[1][3] = +D/2048). With
+g(v) = smul(v, D16) and P read symmetrically:
+
+.. code-block:: none
+
+   dx = dx - g(a)
+   dy = dy + g(b)
+   T[0][j] = P[0][j] - g(P[2][j])     j = 0..3
+   T[1][j] = P[1][j] + g(P[3][j])
+   T[2][j] = P[2][j],  T[3][j] = P[3][j]
+   P'[i][0] = T[i][0] - g(T[i][2])    i = 0
+   P'[i][1] = T[i][1] + g(T[i][3])    i = 0, 1
+   P'[i][j] = T[i][j]                 j = 2, 3, i <= j
+   ref = ref + D
+
+Measurement update
+~~~~~~~~~~~~~~~~~~
+
+A measurement comes from one window: the summed moments M0, Mx, My of the
+four channels, the window origin (wx, wy) and the nominal bead centre (xf, yf)
+of its table entry. If M0 < ``MIN_M0``, or ``KALMAN_EN`` is 0, it is rejected
+and nothing changes. Otherwise:
+
+.. code-block:: none
+
+   cx = wx * 2^20 + floor(Mx * 2^20 / M0)
+   cy = wy * 2^20 + floor(My * 2^20 / M0)
+   fold by D = sext12(yf - ref)                  then ref = yf
+   P[i][i] = P[i][i] + Q[i]                      i = 0..3
+
+   x update (H = [1, 0, 0, 0]):
+     nu   = cx - (xf * 2^20 + dx)
+     u[i] = P[i][0]
+     S    = u[0] + R
+   y update (H = [0, 1, h16/32768, 0], h16 = 16 xf - 8192):
+     nu   = cy - (yf * 2^20 + dy + smul(a, h16))
+     u[i] = P[i][1] + smul(P[i][2], h16)
+     S    = u[1] + smul(u[2], h16) + R
+
+   each update, if S > 0:
+     inv  = recip(S)
+     K[i] = mul(u[i], inv)
+     s[i] = s[i] + mul(K[i], nu)
+     P[i][j] = P[i][j] - mul(K[i], u[j])         i <= j
+
+The y update starts from the state and covariance that the x update left. A
+scalar update with S <= 0 is skipped. The filter then publishes (s, ``ref``)
+to the transform and the scheduler as one set. An applied measurement counts
+in ``UPDATES`` bits 15:0, a rejected one in bits 31:16. The update, with its
+fold, must take at most 100 cycles.
+
+Fiducial tracking
+-----------------
+
+The scheduler works only while ``table_valid`` is set and ``FID_COUNT`` is
+not 0. It takes the table entries in order, wrapping after the last. For the
+head entry (xf, yf) it places the 8x8 window around the transformed centre:
+
+.. code-block:: none
+
+   D16 = sext16(16 (yf - ref)),  h16 = 16 xf - 8192
+   xq = xf * 2^20 + dx - smul(a, D16)
+   yq = yf * 2^20 + dy + smul(a, h16) + smul(b, D16)
+   wx = (xq >>> 20) - 3,  wy = ((yq >>> 20) - 3) mod 4096
+
+It uses the state published last, and recomputes the window whenever a new
+state is published while the entry waits. With L the line count of the most
+advanced channel and e = (wy - L) mod 4,096, the entry waits while e > 2 and
+e < 2,048, and is issued on a free slot once e is 1 or 2. It is skipped and
+counted in ``FID_SKIPPED`` if e is 0 or at least 2,048 (late), if wx < 0 or
+wx + 7 > 1023, or if it is still waiting for a slot when e reaches 0.
+
+Each channel's window slot then sums, over the pixels of columns wx to wx + 7
+and lines wy to wy + 7 that it receives after the command:
+
+.. code-block:: none
+
+   v  = max(p - BACKGROUND, 0)
+   M0 = sum of v,  Mx = sum of v (x - wx),  My = sum of v ((line - wy) mod 4096)
+
+It closes the slot on the window's last pixel and sends the moments. The top
+adds the four channels' moments of a slot and, once all four are in, frees the
+slot and passes the sums to the filter. Measurements reach the filter in the
+order in which their windows complete; a measurement that arrives while the
+filter is busy waits for it.
+
+A bead that lies wholly inside the window on a background at or below
+``BACKGROUND`` gives the same centroid wherever the window sits, since
+wx + Mx/M0 does not depend on wx. The tests rely on this, so that a window
+placed with a slightly older state measures the same.
+
+Fiducial loop monitor
+~~~~~~~~~~~~~~~~~~~~~
+
+``LOOP_LAST`` and ``LOOP_MAX`` count the cycles from the window's last pixel at
+the west pins to the cycle in which the first beat transformed with the state
+that its measurement produced (``pos_update``) has been taken by all four
+channels. The start is the earliest of the four channels: each ``fid_res``
+beat carries its age, and the top adds the register stages between the west
+pins and that channel's pixel input. Only measurements that found the filter
+idle, and were applied, are counted.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - drives
+   * - ``clk``
+     - 6.45 ns (155 MHz)
+     - 40 ns
+     - all datapaths and SRAMs, the core side of every ring node
+   * - ``ring_clk``
+     - 40 ns (25 MHz)
+     - 40 ns
+     - ring nodes and their register files
+
+The clocks are asynchronous. Level signals cross in ``iex_sync``; multi-bit
+values cross as held data under a request and acknowledge handshake whose
+request and acknowledge go through ``iex_sync``, so only the handshake bits
+are synchronized.
+
+Each reset asserts asynchronously and releases through ``iex_reset_sync`` (two
+stages) at the top, and through one more registered stage at each
+partition's pins. In ``test_mode`` all of these pass the pin straight through.
+
+Minimum reset length. A reset must reach every flop asynchronously, which
+takes no clock, and its release must let the other domain finish any
+handshake that was open. The slowest case is a core reset that cuts a
+request from the ring side: the ring side sees the core's acknowledge drop
+through two ``ring_clk`` stages (80 ns) and must then see it stay low for one
+more handshake turn of two ``ring_clk`` cycles (80 ns) before the reset
+releases. So each reset is held for at least 160 ns, four ``ring_clk``
+periods, alone or together.
+
+A core reset alone empties every pipeline, queue and FIFO, clears
+``table_valid``, and after release reloads the Kalman state from the top's
+register copy. The ring domain keeps its registers. A ring reset alone returns
+the registers to their defaults and drops any frame in flight; the core keeps
+its copy until the next apply.
+
+Design-review cases settled here
+--------------------------------
+
+These are listed with their tests in the Filbert-IEX design review record.
+
+* The filter keeps its state referenced to the last measured line and folds
+  it, covariance included, whenever the reference moves. The transform moves
+  only the offsets, per map line, from the published state, so moving the
+  reference never changes a transformed position beyond rounding and never
+  accumulates.
+* After a core reset every source ends a discarded line with ``tlast``
+  before it sends ``START_LINE``, so all four channels agree on the line
+  index.
+* A core reset invalidates the fiducial table.
+* The ring's taken bit is in the status byte after the data, set when the
+  whole frame has been accepted; an accepted table write stays staged until
+  the core has taken it.
+* Two map lines on one sweep, and a cluster behind the sweep, are handled as
+  in "Line buffer and sweep".
+
+Latency budgets
+---------------
+
+.. list-table:: Fiducial loop
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - west pin to the partition's pixel input register (east channels one
+       relay more)
+     - 2
+   * - pixel input to the window accumulators and close
+     - 4
+   * - moments to the partition's output register and to the top
+     - 3
+   * - four-channel sum and centroid divide
+     - 26
+   * - fold and measurement update
+     - 100
+   * - new coefficients in the transform
+     - 4
+   * - next beat through the transform to all four partitions
+     - 8
+   * - total, against 160
+     - 147
+
+.. list-table:: End to end
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - west pin to the bank write
+     - 4
+   * - line complete to the sweep start
+     - 1
+   * - sweep to the last word
+     - 256
+   * - read capture, history, window select, filters
+     - 12
+   * - partition output to the east pin
+     - 7
+   * - total, against 320
+     - 280
+
+The end-to-end bound holds while the map and the output do not stall and no
+word has more than ``LANES`` clusters completing. The loop bound holds with no
+other update pending and the map FIFO not empty.
+
+Floorplan
+---------
+
+(Derived in the flow; see below.)
+
+Constraints
+-----------
+
+(Derived in the flow; see below.)
