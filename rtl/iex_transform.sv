@@ -1,0 +1,413 @@
+// Transform of two map positions per cycle into image positions. A small
+// engine works out the line offsets dxT and dyT and the line's pos_sweep
+// once per map line into a staged set, while the beats use the active set.
+// The first beat of the next line takes the staged set as it passes, and a
+// newly published state replaces the active set between two beats and marks
+// the next beat pos_update.
+module iex_transform (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic [127:0] state,
+  input  logic [11:0]  state_ref,
+  input  logic         publish,
+  output logic         loaded,
+
+  input  logic         in_valid,
+  output logic         in_ready,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [63:0]  in_data,
+  // verilator lint_on UNUSEDSIGNAL
+
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [63:0]  pos_data,
+  output logic [11:0]  pos_sweep,
+  output logic         pos_last,
+  output logic         pos_update
+);
+
+  localparam logic [3:0] STEP_A_HIGH = 4'd0;
+  localparam logic [3:0] STEP_A_LOW = 4'd2;
+  localparam logic [3:0] STEP_B_HIGH = 4'd3;
+  localparam logic [3:0] STEP_B_LOW = 4'd5;
+  localparam logic [3:0] STEP_DY = 4'd6;
+  localparam logic [3:0] STEP_SWEEP = 4'd7;
+  localparam logic [3:0] STEP_READY = 4'd8;
+
+  // Published state, read straight from the filter between publishes
+  logic [31:0] state_dx;
+  logic [31:0] state_dy;
+  logic [31:0] state_a;
+  logic [31:0] state_b;
+
+  // Active set
+  logic [31:0] active_a;
+  logic [31:0] active_b;
+  logic [31:0] active_dx;
+  logic [31:0] active_dy;
+  logic [11:0] active_sweep;
+  logic [11:0] active_line;
+  logic        active_current;
+  logic        active_valid;
+  logic        active_gclk;
+
+  // Engine and staged set
+  logic [11:0] engine_line;
+  logic [11:0] engine_delta;
+  logic [3:0]  engine_step;
+  logic [43:0] product;
+  logic [31:0] staged_dx;
+  logic [31:0] staged_dy;
+  logic [11:0] staged_sweep;
+  logic [11:0] engine_goal;
+  logic        engine_restart;
+  logic        staged_ready;
+  logic        digit_first;
+  logic [4:0]  digit;
+  logic [31:0] multiplicand;
+  logic signed [36:0] digit_product;
+  logic signed [43:0] digit_product_wide;
+  // verilator lint_off UNUSEDSIGNAL
+  logic signed [43:0] product_rounded;
+  logic signed [32:0] b_eighth;
+  logic [31:0] reference_y;
+  // verilator lint_on UNUSEDSIGNAL
+  logic        engine_gclk;
+
+  // Beat entry
+  logic        line_first;
+  logic [11:0] beat_line;
+  logic        active_fits;
+  logic        line_switch;
+  logic        state_switch;
+  logic        stage_free;
+  logic        stage_load;
+  logic [31:0] use_dx;
+  logic [31:0] use_dy;
+  logic [11:0] use_sweep;
+  logic        update_pending;
+
+  // Stage 1
+  logic [13:0]        x16 [2];
+  logic [15:0]        y16 [2];
+  logic [3:0]         d16 [2];
+  logic               empty [2];
+  logic signed [15:0] h16 [2];
+  logic signed [15:0] a_high;
+  logic signed [16:0] a_low;
+  // verilator lint_off UNUSEDSIGNAL
+  logic signed [31:0] a_h [2];
+  logic signed [31:0] a_low_h [2];
+  // verilator lint_on UNUSEDSIGNAL
+  logic [31:0]        x_sum_next [2];
+  logic [31:0]        y_sum_next [2];
+
+  logic        stage_valid;
+  logic        stage_gclk;
+  logic        stage_first;
+  logic        stage_last;
+  logic        stage_update;
+  logic [11:0] stage_sweep;
+  logic [31:0] stage_x_sum [2];
+  logic [31:0] stage_y_sum [2];
+  logic [17:0] stage_low [2];
+  logic [3:0]  stage_d16 [2];
+  logic [1:0]  stage_empty;
+
+  // Stage 2
+  logic        output_load;
+  logic        output_gclk;
+  logic        sweep_gclk;
+  logic signed [36:0] a_d [2];
+  logic signed [36:0] b_d [2];
+  // verilator lint_off UNUSEDSIGNAL
+  logic signed [36:0] a_d_round [2];
+  logic signed [36:0] b_d_round [2];
+  logic [31:0] x_q [2];
+  logic [31:0] y_q [2];
+  // verilator lint_on UNUSEDSIGNAL
+  logic [63:0] pos_data_next;
+
+  assign state_dx = state[31:0];
+  assign state_dy = state[63:32];
+  assign state_a = state[95:64];
+  assign state_b = state[127:96];
+
+  // Engine goal
+  // A first beat that the active set does not fit asks for its own line.
+  // Otherwise the engine renews the current line after a publish, or gets
+  // the next line ready.
+  assign beat_line = line_first ? in_data[31:20] : active_line;
+  assign active_fits = active_current && (active_line == beat_line);
+
+  always_comb begin
+    if (in_valid && line_first && !active_fits) begin
+      engine_goal = beat_line;
+    end else if (!active_current || publish) begin
+      engine_goal = active_line;
+    end else begin
+      engine_goal = active_line + 12'd1;
+    end
+  end
+
+  assign engine_restart = publish || (engine_goal != engine_line);
+  assign staged_ready = (engine_step == STEP_READY) && !publish;
+
+  // Engine
+  // One radix-16 unit builds a * (Y - ref) and then b * (Y - ref), four bits
+  // of the distance per step with the top digit signed, and rounds each into
+  // the staged offsets.
+  always_comb begin
+    case (engine_step)
+      STEP_A_HIGH, STEP_B_HIGH: digit = {engine_delta[11], engine_delta[11:8]};
+      STEP_A_LOW, STEP_B_LOW: digit = {1'b0, engine_delta[3:0]};
+      default: digit = {1'b0, engine_delta[7:4]};
+    endcase
+  end
+
+  assign digit_first = (engine_step == STEP_A_HIGH) || (engine_step == STEP_B_HIGH);
+  assign multiplicand = (engine_step < STEP_B_HIGH) ? state_a : state_b;
+  assign digit_product = $signed(multiplicand) * $signed(digit);
+  assign digit_product_wide = {{7{digit_product[36]}}, digit_product};
+  assign product_rounded = ($signed(product) + 44'sd1024) >>> 11;
+
+  // smul(b, 8) is floor((b + 2^11) / 2^12)
+  assign b_eighth = ($signed({state_b[31], state_b}) + 33'sd2048) >>> 12;
+  assign reference_y = {engine_line, 4'd8, 16'd0} + staged_dy + b_eighth[31:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_line <= 12'd0;
+      engine_delta <= 12'd0;
+      engine_step <= STEP_A_HIGH;
+    end else if (engine_restart) begin
+      engine_line <= engine_goal;
+      engine_delta <= engine_goal - state_ref;
+      engine_step <= STEP_A_HIGH;
+    end else if (engine_step != STEP_READY) begin
+      engine_step <= engine_step + 4'd1;
+    end
+  end
+
+  iex_clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (!engine_restart && (engine_step != STEP_READY)),
+    .test_enable (scan_en),
+    .gated_clk   (engine_gclk)
+  );
+
+  always_ff @(posedge engine_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      product <= 44'd0;
+      staged_dx <= 32'd0;
+      staged_dy <= 32'd0;
+      staged_sweep <= 12'd0;
+    end else begin
+      if (engine_step < STEP_DY) begin
+        product <= (digit_first ? 44'd0 : {product[39:0], 4'd0}) + digit_product_wide;
+      end
+      if (engine_step == STEP_B_HIGH) begin
+        staged_dx <= state_dx - product_rounded[31:0];
+      end
+      if (engine_step == STEP_DY) begin
+        staged_dy <= state_dy + product_rounded[31:0];
+      end
+      if (engine_step == STEP_SWEEP) begin
+        staged_sweep <= reference_y[31:20] + 12'd2;
+      end
+    end
+  end
+
+  // Beat entry
+  // A line switch keeps the state, so only the offsets and the sweep pass
+  // the staged set to the beat. A state switch also changes a and b, which
+  // feed the multipliers, so it takes a cycle of its own with no beat.
+  assign state_switch = staged_ready && !active_current && (engine_line == engine_goal)
+                        && (!stage_valid || output_load);
+  assign line_switch = in_valid && line_first && !active_fits && staged_ready && active_current
+                       && (engine_line == beat_line);
+  assign output_load = !out_valid || out_ready;
+  assign stage_free = !stage_valid || output_load;
+  assign in_ready = stage_free && !state_switch && (line_first ? (active_fits || line_switch) : active_valid);
+  assign stage_load = in_valid && in_ready;
+
+  assign use_dx = line_switch ? staged_dx : active_dx;
+  assign use_dy = line_switch ? staged_dy : active_dy;
+  assign use_sweep = line_switch ? staged_sweep : active_sweep;
+
+  iex_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (state_switch || (line_switch && stage_load)),
+    .test_enable (scan_en),
+    .gated_clk   (active_gclk)
+  );
+
+  always_ff @(posedge active_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_a <= 32'd0;
+      active_b <= 32'd0;
+      active_dx <= 32'd0;
+      active_dy <= 32'd0;
+      active_sweep <= 12'd0;
+      active_line <= 12'd0;
+    end else begin
+      active_a <= state_a;
+      active_b <= state_b;
+      active_dx <= staged_dx;
+      active_dy <= staged_dy;
+      active_sweep <= staged_sweep;
+      active_line <= engine_line;
+    end
+  end
+
+  // A publish makes the active set old at once, but beats of the same line
+  // go on with it until the state switch. The beat that follows the switch
+  // is the first one transformed with the new state.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_current <= 1'b0;
+      active_valid <= 1'b0;
+      update_pending <= 1'b0;
+      loaded <= 1'b0;
+      line_first <= 1'b1;
+    end else begin
+      if (publish) begin
+        active_current <= 1'b0;
+        loaded <= 1'b1;
+      end else if (state_switch) begin
+        active_current <= 1'b1;
+      end
+      if (state_switch) begin
+        active_valid <= 1'b1;
+        update_pending <= 1'b1;
+      end else if (stage_load) begin
+        update_pending <= 1'b0;
+      end
+      if (stage_load) begin
+        line_first <= in_data[15];
+      end
+    end
+  end
+
+  // Stage 1: line offsets and the high half of smul(a, h16)
+  // smul(a, h16) is split at bit 16 of a. The high half is exact and is
+  // summed here, the low half is rounded on its own in stage 2. d16 is the
+  // fraction of y, since every cluster of a map line has the line's integer y.
+  assign a_high = active_a[31:16];
+  assign a_low = {1'b0, active_a[15:0]};
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    assign x16[slot] = in_data[32*slot +: 14];
+    assign empty[slot] = in_data[32*slot + 14];
+    assign y16[slot] = in_data[32*slot + 16 +: 16];
+    assign d16[slot] = y16[slot][3:0];
+    assign h16[slot] = {2'd0, x16[slot]} - 16'd8192;
+
+    assign a_h[slot] = a_high * h16[slot];
+    assign a_low_h[slot] = a_low * h16[slot];
+
+    assign x_sum_next[slot] = use_dx + {2'd0, x16[slot], 16'd0};
+    assign y_sum_next[slot] = use_dy + {y16[slot], 16'd0} + {a_h[slot][30:0], 1'b0};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else if (stage_free) begin
+      stage_valid <= stage_load;
+    end
+  end
+
+  iex_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_gclk)
+  );
+
+  always_ff @(posedge stage_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_first <= 1'b0;
+      stage_last <= 1'b0;
+      stage_update <= 1'b0;
+      stage_sweep <= 12'd0;
+      stage_x_sum <= '{default: '0};
+      stage_y_sum <= '{default: '0};
+      stage_low <= '{default: '0};
+      stage_d16 <= '{default: '0};
+      stage_empty <= 2'd0;
+    end else begin
+      stage_first <= line_first;
+      stage_last <= in_data[15];
+      stage_update <= update_pending;
+      stage_sweep <= use_sweep;
+      stage_x_sum <= x_sum_next;
+      stage_y_sum <= y_sum_next;
+      stage_low <= '{a_low_h[0][31:14], a_low_h[1][31:14]};
+      stage_d16 <= d16;
+      stage_empty <= {empty[1], empty[0]};
+    end
+  end
+
+  // Stage 2: smul(a, d16), smul(b, d16) and the low half of smul(a, h16)
+  // a and b change only at a state switch, which waits until stage 1 has
+  // moved on, so stage 2 sees the state of its own beat.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_output
+    assign a_d[slot] = $signed(active_a) * $signed({1'b0, stage_d16[slot]});
+    assign b_d[slot] = $signed(active_b) * $signed({1'b0, stage_d16[slot]});
+    assign a_d_round[slot] = (a_d[slot] + 37'sd16384) >>> 15;
+    assign b_d_round[slot] = (b_d[slot] + 37'sd16384) >>> 15;
+
+    assign x_q[slot] = stage_x_sum[slot] - a_d_round[slot][31:0];
+    assign y_q[slot] = stage_y_sum[slot] + {{15{stage_low[slot][17]}}, stage_low[slot][17:1]}
+                       + {31'd0, stage_low[slot][0]} + b_d_round[slot][31:0];
+    assign pos_data_next[32*slot +: 16] = stage_empty[slot] ? 16'h8000 : x_q[slot][31:16];
+    assign pos_data_next[32*slot + 16 +: 16] = y_q[slot][31:16];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      pos_last <= 1'b0;
+      pos_update <= 1'b0;
+    end else if (output_load) begin
+      out_valid <= stage_valid;
+      pos_last <= stage_valid && stage_last;
+      pos_update <= stage_valid && stage_update;
+    end
+  end
+
+  iex_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load && stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (output_gclk)
+  );
+
+  always_ff @(posedge output_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pos_data <= 64'd0;
+    end else begin
+      pos_data <= pos_data_next;
+    end
+  end
+
+  // pos_sweep is set by the first beat of a map line and held to its end
+  iex_clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (output_load && stage_valid && stage_first),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_gclk)
+  );
+
+  always_ff @(posedge sweep_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pos_sweep <= 12'd0;
+    end else begin
+      pos_sweep <= stage_sweep;
+    end
+  end
+
+endmodule
