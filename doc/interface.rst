@@ -168,7 +168,9 @@ Each beat holds two slots. Slot *s* is ``cmap_tdata[64s+63:64s]``:
      - unsigned 12.4 lines, nominal line index modulo 4,096
 
 A map line holds the clusters of one nominal line, in increasing x, and ends
-with ``cmap_tlast``. Every cluster of the line has the same integer part of y.
+with ``cmap_tlast``. Every slot of the line, empty ones included, carries the
+same integer part of y, and the transform takes the line's y from slot 0 of
+its first beat.
 Only the second slot of a line's last beat may be empty. A beat with both
 slots empty is allowed and gives a beat of two empty records, which lets an
 upstream send a map line with no clusters.
@@ -221,7 +223,10 @@ The ring carries frames of seven bytes on consecutive ``ring_clk`` cycles with
 ``ring_in_valid`` high. A frame starts only on a byte that follows a cycle with
 ``ring_in_valid`` low, so frames are separated by at least one idle cycle, and
 a node that comes out of reset in mid-frame ignores bytes until the next idle
-cycle. The ring passes through the top's node, ``u_channel0`` to
+cycle. Because an upstream node that leaves reset sends idle cycles that can
+reach a downstream node just ahead of a cut frame's tail, a node counts no
+idle cycle in the first seven ``ring_clk`` cycles after its own reset; a frame
+sent in that time may be dropped, but is never misframed. The ring passes through the top's node, ``u_channel0`` to
 ``u_channel3``, and the top's exit register, and each of those six stages adds
 one ``ring_clk`` cycle. A frame therefore leaves ``ring_out_*`` six cycles after
 it entered.
@@ -256,7 +261,13 @@ decides when the status byte arrives, with the whole frame in hand, and sets
   completed (then clears it), else leaves the data bytes as they came.
 
 A frame for node 7 is handled by every node, and ``taken`` is the OR of the
-nodes' answers. A frame that no node takes leaves the ring unchanged, so the
+nodes' answers; a read collect for node 7 returns the last completed read in
+ring order. Reads of write-only or missing addresses are taken and return 0,
+a read of a core status register while the core is in reset completes at once
+with 0, no-operation frames are taken, and a new read request replaces a
+result that was not collected. While a register copy crosses into the core
+(about three ``ring_clk`` cycles after an apply), writes to the copied
+registers are not taken. A frame that no node takes leaves the ring unchanged, so the
 host sees ``taken`` = 0 and repeats it. A ring reset drops any frame in
 flight: bytes of a frame cut by a reset never set ``taken``.
 
@@ -316,9 +327,10 @@ Top node (node 0)
      - ``CTRL``
      - WO
      - 0
-     - bit 0 apply (copy every node's registers into the core), bit 1 load
-       the Kalman state from ``X0`` to ``P0`` with the apply, bit 2 set
-       ``table_valid``, bit 3 clear ``table_valid``
+     - bit 0 apply (copy this node's registers into the core; a write to
+       node 7 applies every node), bit 1 load the Kalman state from ``X0``
+       to ``P0`` with the apply, bit 2 set ``table_valid``, bit 3 clear
+       ``table_valid`` (clear wins when both are set)
    * - 0x02
      - ``STATUS``
      - RO
@@ -363,7 +375,8 @@ Top node (node 0)
      - ``MIN_M0``
      - RW
      - 0x40
-     - least summed M0 for a measurement
+     - bits 17:0 least summed M0 for a measurement; M0 = 0 is always
+       rejected
    * - 0x14
      - ``TABLE_ADDR``
      - RW
@@ -424,8 +437,8 @@ Channel nodes (nodes 1 to 4)
    * - 0x00
      - ``INFO``
      - RO
-     - 0x0001000N
-     - bits 3:0 channel number N, bits 23:16 lanes
+     - 0x0002000N
+     - bits 3:0 channel number N, bits 23:16 lanes (2)
    * - 0x01
      - ``CTRL``
      - WO
@@ -470,10 +483,14 @@ Partition ports
 
 Every input of ``iex_channel`` goes into a register at its pin, and every
 output comes from a register, except the clocks, resets, ``test_mode``,
-``scan_en`` and the static ``channel_id``. The partition's reset register follows ``rst_n`` in
-``test_mode``. Handshakes across the boundary therefore have two cycles of
-round trip: a receiver lowers ``ready`` early enough to take every beat sent
-while the sender saw ``ready`` high.
+``scan_en`` and the static ``channel_id``. The partition's reset register
+follows ``rst_n`` in ``test_mode``.
+
+Handshakes across the boundary (``pix``, ``pos``, ``res``) use registered
+ready: a beat moves in a cycle in which ``valid`` is high and ``ready`` was
+high in the cycle before. A receiver therefore keeps room for every beat that
+can arrive in the two cycles after it lowers ``ready``. Only the first beat's
+``pos_sweep`` of a map line is used.
 
 .. list-table::
    :header-rows: 1
@@ -576,8 +593,11 @@ while the sender saw ``ready`` high.
      - ring, one ``ring_clk`` cycle through the node
 
 ``fid_res`` has no ready: the top takes one beat from each channel in every
-cycle. A channel sends at most one ``fid_res`` beat per cycle and queues
-windows that close together.
+cycle. A channel sends at most one ``fid_res`` beat per cycle, oldest first,
+and windows that close on the same beat in slot order. A pixel beat counts
+for a slot from the cycle of the slot's command on. A command for a slot
+whose result is still waiting drops that result. ``line_count`` shows
+``START_LINE`` while the input resynchronizes after a reset.
 
 Where requests meet
 -------------------
