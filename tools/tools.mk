@@ -1,0 +1,62 @@
+# Synthesis and place-and-route commands for the Makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+TOOL_THREADS ?= 8
+
+# synthesize: OUT_DIR, TOP, RTL, SDC, LIBERTY, LEF, BLACKBOXES, RESETS
+# Liberty goes standard cells first, since the first file sets the units.
+define synthesize
+	@mkdir -p $(1)
+	@echo "synthesis: $(2)"
+	@SYNTH_OUT=$(1) SYNTH_TOP=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) \
+	SYNTH_LIBS="$(5)" SYNTH_LEFS="$(6)" SYNTH_BLACKBOXES="$(7)" SYNTH_RESETS="$(8)" \
+	SYNTH_DONT_USE=$(LIB)/dont_use.txt SYNTH_THREADS=$(TOOL_THREADS) IEX_MODE=flow \
+	$(GATESYN) --run-record $(1)/run.json $(ROOT)/tools/synth.tcl > $(1)/synth.log 2>&1 \
+	|| { tail -20 $(1)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(1)/synth.log
+endef
+
+# flow: WORK_DIR, CONFIG, NETLIST, STAGES
+# The stock flow's stages run on the place-and-route tool from the
+# synthesized netlist. The do- targets run every stage asked for, whatever
+# the dates: the Makefile's content stamps decide what is stale.
+define flow
+	@mkdir -p $(1)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(ROOT)/$(2) WORK_HOME=$(1) FLOW_VARIANT=base \
+	    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) \
+	    SYNTH_NETLIST_FILES=$(3) IEX_ROOT=$(ROOT) IEX_BUILD=$(OUT) \
+	    $(4)
+endef
+
+# export_def: ODB, DEF
+define export_def
+	@IEX_ODB=$(1) IEX_DEF=$(2) $(LAYPNR) -exit $(ROOT)/flow/scripts/export_def.tcl > $(2).log 2>&1 \
+	|| { tail -20 $(2).log; exit 1; }
+endef
+
+# partition_view: ODB, VIEWS_DIR, TREE_BUILT, CORNER
+define partition_view
+	@mkdir -p $(2)
+	@echo "views: iex_channel $(4)"
+	@IEX_CORNER=$(4) IEX_VIEWS=$(2) IEX_ODB=$(1) IEX_TREE_BUILT=$(3) \
+	IEX_LIBS="$(call corner_libs,$(4),$(CHANNEL_MACROS))" \
+	IEX_SDC_FILE=$(ROOT)/constraints/iex_channel.sdc DESIGN_NAME=iex_channel PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYPNR) -exit $(ROOT)/flow/scripts/abstract.tcl > $(2)/$(4).log 2>&1 \
+	|| { tail -20 $(2)/$(4).log; exit 1; }
+endef
+
+# check_floorplan: LEVEL, ODB, NETLIST, CONFIG
+define check_floorplan
+	IEX_LEVEL=$(1) IEX_ODB=$(2) IEX_NETLIST=$(3) IEX_CONFIG=$(4) \
+	$(LAYPNR) -exit $(ROOT)/scripts/check_floorplan.tcl
+endef
+
+# stage_report: ODB, SDC, SLOW_LIBS, FAST_LIBS, TREE_BUILT, STAGE, LOG
+define stage_report
+	@IEX_ODB=$(1) IEX_SDC_FILE=$(2) IEX_LIBS_SLOW="$(3)" IEX_LIBS_FAST="$(4)" IEX_TREE_BUILT=$(5) \
+	IEX_STAGE=$(6) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYPNR) -exit $(ROOT)/flow/scripts/stage_report.tcl > $(7) 2>&1 || { tail -20 $(7); exit 1; }
+	@grep "^figures:" $(7)
+endef
