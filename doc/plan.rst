@@ -485,9 +485,307 @@ other update pending and the map FIFO not empty.
 Floorplan
 ---------
 
-(Derived in the flow; see below.)
+The die is a rectangle of about 1.2:1 that holds the four channel copies
+around a horizontal spine, which is the top's own region. The outline of each
+level follows from a starting utilization of 62%: the cells and macros as
+synthesized, over the core area that the level may fill. Until RTL freeze the
+floorplan step works the outline out from every new netlist. At freeze we
+write the numbers into ``DIE_AREA`` and ``CORE_AREA`` of each level's
+``config.mk``, and the outline stays put from then on.
+
+Outline
+~~~~~~~
+
+The partition's core is its area at 62% with a height to width ratio of
+0.685, snapped to the 0.48 um site and the 3.78 um row. The core stands one
+row and two sites inside the die, so that no cell rail ends on the die edge.
+The ratio 0.685 is the one at which the top comes out 1.2:1, as the
+derivation below shows.
+
+The top is two partitions wide plus the channel between them, which we round
+up to 15.36 um (32 sites). The spine then takes the height that the top's own
+cells and macros need at 62%. The two channels hold rows of the top too, so
+their area counts as free. The spine may never be lower than the FIFO's two
+rows and their shared pin channel (2 x 136.97 + 150 = 423.94 um). If it ever
+is, the floorplan step raises it and prints a warning, and the utilization
+check fails.
+
+With the estimates of the architecture (27,000 cells a partition and 24,000
+at the top, 15 um2 each, and the kit's macro sizes) this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells (um2)
+     - macros (um2)
+     - area at 62% (um2)
+     - core (um)
+     - die (um)
+   * - partition
+     - 405,000
+     - 465,903
+     - 1,404,682
+     - 1431.84 x 982.80
+     - 1433.76 x 990.36
+   * - top
+     - 360,000
+     - 434,555
+     - 1,281,540
+     - spine 434.70 high
+     - 2882.88 x 2415.42
+
+The die is then 6.96 mm2 at 1.194:1. Note that the 7.0 mm2 cap leaves only
+0.04 mm2. An earlier outline with 7.6 um margins round each partition came
+to 7.05 mm2, which is why the margins are now one row and two sites.
+
+Partition
+~~~~~~~~~
+
+The five line buffer banks stand in one column against the east edge, all
+R0, with their pins on the bottom edge. The core height is shared evenly, so
+each bank sits over a pin channel of about 78 um that opens west toward the
+lanes. The macro placer soft-blocks these channels. We open them to cells at
+30% density, enough for the capture registers and the address and write
+drivers that belong under the pins, while the lane logic stays out. With the
+channels fully open the lanes crowded in and global routing overflowed at
+the channel mouths.
+
+Every signal pin (314 of them) sits on the south edge in the west half, on
+Metal2. In the top that edge faces the spine.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place
+     - orientation
+     - pin group
+   * - ``u_channel0``
+     - upper west
+     - R0
+     - south edge, west half
+   * - ``u_channel1``
+     - lower west
+     - MX
+     - north edge, west half
+   * - ``u_channel2``
+     - upper east
+     - MY
+     - south edge, east half
+   * - ``u_channel3``
+     - lower east
+     - R180
+     - north edge, east half
+
+So the west copies bring their pins to the spine's west end and the east
+copies to its east end. The FIFO banks form two facing rows in the middle of
+the spine, the upper row R0 and the lower row MX, around a 150 um pin channel
+that holds the transform. The ID banks (0 and 2) take the east side, nearer
+the merger, and the position banks (1 and 3) the west side. The fiducial
+table is placed R0 in the middle of the west end, clear of the FIFO channel's
+mouth and of the input registers by the west pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - where
+   * - west
+     - ``pix*``, ``cmap_*``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - the spine's height, Metal3 and Metal5
+   * - east
+     - ``inten_*``
+     - the spine's height, Metal3 and Metal5
+   * - south
+     - ``clk``, ``rst_n``, ``ring_*``
+     - the channel between the lower partitions, Metal2 and Metal4
+
+Power grid and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signals
+     - grid
+     - supply pins
+   * - partition
+     - Metal2 to Metal5 (Metal1 for pin access)
+     - Metal1 rails, TopMetal1 straps 2.2 um at 37.8 um, Metal5 straps
+       2.0 um at 20 um over each bank's Metal4 supply pins
+     - TopMetal1
+   * - top
+     - Metal2 to TopMetal1
+     - Metal1 rails, TopMetal1 strap pairs 2.2 um at 75.6 um, TopMetal2
+       straps 5.0 um at 40 um, SRAM straps as in the partition
+     - TopMetal2
+
+One TopMetal1 pair runs up the middle of the channel between the partitions.
+It feeds the channel's rows and joins the TopMetal2 straps over the upper and
+lower partitions to those of the spine. TopMetal2 drops onto the partitions'
+TopMetal1 pins. Static IR drop has not been analysed yet.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``make check-floorplan`` holds each placed level and its ``config.mk`` to the
+targets below, and ``make check-floorplan-cases`` shows that it fails on a
+copy of the partition's settings at 70%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - starting utilization
+     - 62% within one point, netlist as synthesized over the free core
+   * - die aspect (top)
+     - 1.2:1 within 0.06
+   * - die area (top)
+     - at most 7.0 mm2
+   * - channels between partitions
+     - at most 30 um
+   * - pin edges
+     - as in the tables above
+   * - routing layers
+     - ``MAX_ROUTING_LAYER`` and signal pins as in the table above, supply
+       pins on TopMetal1 (partition) and TopMetal2 (top)
+   * - orientations
+     - banks R0, partitions as above, FIFO rows R0 and MX, table R0
 
 Constraints
 -----------
 
-(Derived in the flow; see below.)
+Each level has one SDC, ``constraints/iex_channel.sdc`` and
+``constraints/filbert_iex.sdc``, and the variable ``IEX_MODE`` picks the
+mode. The flow uses a third mode, ``flow``, with the func clocks and
+``scan_en`` left free, so that placement and the clock tree step also repair
+hold on the shift paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 6.45 ns
+     - 40 ns
+     - 0
+     - 0
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - 1
+     - 1
+   * - ``flow``
+     - 6.45 ns
+     - 40 ns
+     - free
+     - 0
+
+A sign-off configuration names a mode as, for example::
+
+   [[mode]]
+   name = "shift"
+   sdc = ["constraints/iex_channel.sdc"]
+   vars = { IEX_MODE = "shift" }
+
+Both levels use 0.2 ns setup and 0.05 ns hold uncertainty, 5% early and late
+derates on cells and nets, an ``sg13g2_buf_4`` driver on every input and
+20 fF on every output. Port delays count from the mean clock arrival at the
+registers (``at_mean_arrival``). ``IEX_DRIVERS=0`` leaves the drivers out
+when we write the partition's timing views, since their cell would count
+into every arc. The top's port budgets are the specification's limits and
+stand in the SDC as given.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every partition input goes straight into a register at its pin, and every
+output leaves one. The other end is a pipeline register of the top, or for
+the ring the next partition's node. So each boundary path is a full cycle
+that the two levels share.
+
+For the core interfaces we give the partition 1.25 ns of the cycle: a port
+buffer, a few microns of wire and the setup of a scan flop (0.25 ns) on the
+way in, or clock to output (0.45 ns) and a port buffer on the way out, all
+with the 5% derate. That leaves the top 6.45 - 0.2 - 1.25 = 5.0 ns, which is
+the partition's input and output delay. The top spends it on its own clock
+to output or setup and on the wire through the spine. An east channel's
+pixel and position paths cross most of the die's width, about 2 mm, so they
+take the relay register that the architecture allows. The top's fastest
+register has a clock to output of about 0.1 ns at the fast corner, so inputs
+have a 0.1 ns minimum, and outputs a 0.0 ns one.
+
+The ring runs from node to node with no top register between, at 40 ns. Each
+node keeps the top's 16 ns ring budget for itself, which leaves 8 ns for the
+wire between two partitions, so the ring ports have 40 - 16 = 24 ns outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input max / min (ns)
+     - output max / min (ns)
+   * - ``pix_*``, ``pos_*``, ``res_*``, ``fid_*``, ``line_count``,
+       ``ready``, ``rst_n``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``clk``
+     - 5.0 / 0.1
+     - 5.0 / 0.0
+   * - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``, ``scan_in[4]``,
+       ``scan_out[4]``
+     - ``ring_clk``
+     - 24.0 / 0.1
+     - 24.0 / 0.0
+   * - ``scan_en`` (flow mode only)
+     - ``clk``
+     - 0.0 / 0.0
+     -
+
+``rst_n`` and ``ring_rst_n`` come from the top's synchronizers, so they are
+timed like any other input into the partition's reset registers.
+
+At the top, scan chains 0 to 9 shift on ``clk`` and chains 10 and 11 on
+``ring_clk``, with the west edge's 3.2 ns and the ring's 16 ns. This chain
+split is an assumption until the chains are stitched.
+
+Exceptions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - level
+     - reason
+   * - ``set_max_delay -ignore_clock_latency`` 6.45 ns between ``clk`` and
+       ``ring_clk``, both ways, with ``set_false_path -hold``
+     - both
+     - only synchronized handshake bits cross, and the data they qualify is
+       held; one core period keeps that data settled before the request is
+       seen
+   * - ``set_max_delay -ignore_clock_latency`` from ``rst_n`` and
+       ``ring_rst_n``, 6.45 ns (20 ns in shift), with ``set_false_path
+       -hold``
+     - top
+     - asynchronous assertion into the synchronizers; in shift the bypass
+       reaches every flop while the tester holds the resets high
+   * - ``set_max_delay -ignore_clock_latency`` 6.45 ns from ``channel_id``,
+       with ``set_false_path -hold``
+     - partition
+     - the top ties it to a constant for each copy, and it feeds both clock
+       domains without a register
+   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
+     - both
+     - the tester holds them for a whole mode

@@ -1,0 +1,232 @@
+# Filbert-IEX build
+
+BUILD ?= build
+OUT := $(abspath $(BUILD))
+ROOT := $(CURDIR)
+STAMPS := $(OUT)/stamps
+LIB := $(OUT)/lib
+PYTHON ?= python3
+TCLSH ?= tclsh
+
+# Kit
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+KIT_LIBERTY := $(sort $(wildcard $(KIT)/sg13g2_stdcell/lib/*.lib))
+CORNER_slow := slow_1p08V_125C
+CORNER_typ := typ_1p20V_25C
+CORNER_fast := fast_1p32V_m40C
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+CHANNEL_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
+TOP_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# corner_libs: CORNER, MACROS
+corner_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER_$(1)).lib \
+    $(foreach macro,$(2),$(KIT)/sg13g2_sram/lib/$(macro)_$(SRAM_CORNER_$(1)).lib)
+macro_lefs = $(foreach macro,$(1),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+
+# Sources, packages first
+RTL_SOURCES := $(sort $(wildcard $(ROOT)/rtl/*.sv))
+RTL_FILES ?= $(filter %_pkg.sv,$(RTL_SOURCES)) $(filter-out %_pkg.sv,$(RTL_SOURCES))
+
+# Levels
+CHANNEL_DIR := $(OUT)/iex_channel
+CHANNEL_RESULTS := $(CHANNEL_DIR)/results/ihp-sg13g2/iex_channel/base
+CHANNEL_NETLIST := $(CHANNEL_DIR)/synth/synth.v
+CHANNEL_VIEWS := $(CHANNEL_DIR)/views
+CHANNEL_VIEW_FILES := $(CHANNEL_VIEWS)/iex_channel.lef \
+    $(foreach corner,slow typ fast,$(CHANNEL_VIEWS)/iex_channel_$(corner).lib)
+TOP_DIR := $(OUT)/filbert_iex
+TOP_RESULTS := $(TOP_DIR)/results/ihp-sg13g2/filbert_iex/base
+TOP_NETLIST := $(TOP_DIR)/synth/synth.v
+CHANNEL_LIBS_slow := $(call corner_libs,slow,$(CHANNEL_MACROS))
+CHANNEL_LIBS_fast := $(call corner_libs,fast,$(CHANNEL_MACROS))
+TOP_LIBS_slow := $(call corner_libs,slow,$(TOP_MACROS)) $(CHANNEL_VIEWS)/iex_channel_slow.lib
+TOP_LIBS_fast := $(call corner_libs,fast,$(TOP_MACROS)) $(CHANNEL_VIEWS)/iex_channel_fast.lib
+
+# The database that the partition's views are written from: the one after
+# the clock tree for now, the routed one later. A view of the placed database
+# shows the whole unbuffered clock net at the clk pin (7.1 pF against 25 fF
+# after the tree), and the top's tree stalls on it.
+CHANNEL_VIEW_STAGE ?= 4_cts
+CHANNEL_VIEW_DB := $(CHANNEL_RESULTS)/$(CHANNEL_VIEW_STAGE).odb
+CHANNEL_TREE_BUILT := $(if $(filter 3_%,$(CHANNEL_VIEW_STAGE)),0,1)
+
+# Layout scripts: each level's own, and those that both share
+FLOW_SCRIPTS := $(sort $(wildcard $(ROOT)/flow/scripts/*.tcl))
+SHARED_SCRIPTS := $(filter-out %/abstract.tcl %/export_def.tcl %/stage_report.tcl,\
+    $(filter-out $(ROOT)/flow/scripts/channel_% $(ROOT)/flow/scripts/top_%,$(FLOW_SCRIPTS)))
+CHANNEL_SCRIPTS := $(filter $(ROOT)/flow/scripts/channel_%,$(FLOW_SCRIPTS)) $(SHARED_SCRIPTS)
+TOP_SCRIPTS := $(filter $(ROOT)/flow/scripts/top_%,$(FLOW_SCRIPTS)) $(SHARED_SCRIPTS)
+
+.PHONY: all lib synth-channel place-channel cts-channel route-channel abstract-channel \
+        synth-top place-top cts-top route-top check-cells check-cells-cases \
+        check-floorplan check-floorplan-cases clean
+
+all: place-top
+
+include tools/tools.mk
+-include tools/sim.mk
+-include model/model.mk
+
+# Content stamps
+# A stamp is rewritten only when the sums of its inputs change, so a stage
+# reruns for new content and never for a date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "changed: $(@F)"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Approved cells
+lib: $(LIB)/approved.txt
+
+$(STAMPS)/lib.sum: scripts/approved_cells.tcl $(KIT_LIBERTY) FORCE
+	$(content_stamp)
+
+$(LIB)/approved.txt $(LIB)/dont_use.txt &: $(STAMPS)/lib.sum
+	$(TCLSH) scripts/approved_cells.tcl $(LIB)
+
+# Partition synthesis
+synth-channel: $(CHANNEL_NETLIST)
+
+$(STAMPS)/synth-channel.sum: $(RTL_FILES) constraints/iex_channel.sdc tools/synth.tcl tools/tools.mk \
+        $(LIB)/dont_use.txt FORCE
+	$(content_stamp)
+
+$(CHANNEL_NETLIST): $(STAMPS)/synth-channel.sum
+	$(call synthesize,$(@D),iex_channel,$(RTL_FILES),$(ROOT)/constraints/iex_channel.sdc,\
+	    $(call corner_libs,slow,$(CHANNEL_MACROS)),\
+	    $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(CHANNEL_MACROS)),,rst_n ring_rst_n)
+
+# Partition layout
+place-channel: $(CHANNEL_RESULTS)/3_place.odb $(CHANNEL_DIR)/place.def
+
+$(STAMPS)/place-channel.sum: $(CHANNEL_NETLIST) flow/iex_channel/config.mk $(CHANNEL_SCRIPTS) \
+        constraints/iex_channel.sdc $(LIB)/dont_use.txt FORCE
+	$(content_stamp)
+
+$(CHANNEL_RESULTS)/3_place.odb: $(STAMPS)/place-channel.sum
+	$(call flow,$(CHANNEL_DIR),flow/iex_channel/config.mk,$(CHANNEL_NETLIST),\
+	    do-yosys do-1_synth do-floorplan do-place)
+
+$(CHANNEL_DIR)/place.def: $(CHANNEL_RESULTS)/3_place.odb
+	$(call export_def,$<,$@)
+	$(call stage_report,$<,$(ROOT)/constraints/iex_channel.sdc,$(CHANNEL_LIBS_slow),$(CHANNEL_LIBS_fast),0,3_place,$(CHANNEL_DIR)/place.rpt)
+
+cts-channel: $(CHANNEL_RESULTS)/4_cts.odb
+
+$(STAMPS)/cts-channel.sum: $(CHANNEL_RESULTS)/3_place.odb flow/iex_channel/config.mk $(CHANNEL_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(CHANNEL_RESULTS)/4_cts.odb: $(STAMPS)/cts-channel.sum
+	$(call flow,$(CHANNEL_DIR),flow/iex_channel/config.mk,$(CHANNEL_NETLIST),do-cts)
+
+route-channel: $(CHANNEL_RESULTS)/5_route.odb
+
+$(STAMPS)/route-channel.sum: $(CHANNEL_RESULTS)/4_cts.odb flow/iex_channel/config.mk $(CHANNEL_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(CHANNEL_RESULTS)/5_route.odb: $(STAMPS)/route-channel.sum
+	$(call flow,$(CHANNEL_DIR),flow/iex_channel/config.mk,$(CHANNEL_NETLIST),do-route)
+
+# Partition views for the top
+abstract-channel: $(CHANNEL_VIEW_FILES)
+
+$(STAMPS)/abstract-channel.sum: $(CHANNEL_VIEW_DB) flow/scripts/abstract.tcl \
+        constraints/iex_channel.sdc FORCE
+	$(content_stamp)
+
+$(CHANNEL_VIEW_FILES) &: $(STAMPS)/abstract-channel.sum
+	$(call partition_view,$(CHANNEL_VIEW_DB),$(CHANNEL_VIEWS),$(CHANNEL_TREE_BUILT),slow)
+	$(call partition_view,$(CHANNEL_VIEW_DB),$(CHANNEL_VIEWS),$(CHANNEL_TREE_BUILT),typ)
+	$(call partition_view,$(CHANNEL_VIEW_DB),$(CHANNEL_VIEWS),$(CHANNEL_TREE_BUILT),fast)
+
+# Top synthesis, with the partition as a black box timed by its view
+synth-top: $(TOP_NETLIST)
+
+$(STAMPS)/synth-top.sum: $(RTL_FILES) constraints/filbert_iex.sdc tools/synth.tcl tools/tools.mk \
+        $(LIB)/dont_use.txt $(CHANNEL_VIEWS)/iex_channel_slow.lib FORCE
+	$(content_stamp)
+
+$(TOP_NETLIST): $(STAMPS)/synth-top.sum
+	$(call synthesize,$(@D),filbert_iex,$(RTL_FILES),$(ROOT)/constraints/filbert_iex.sdc,\
+	    $(call corner_libs,slow,$(TOP_MACROS)) $(CHANNEL_VIEWS)/iex_channel_slow.lib,\
+	    $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(CHANNEL_VIEWS)/iex_channel.lef,\
+	    iex_channel,rst_n ring_rst_n)
+
+# Top layout
+place-top: $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/place.def
+
+$(STAMPS)/place-top.sum: $(TOP_NETLIST) flow/filbert_iex/config.mk $(TOP_SCRIPTS) \
+        constraints/filbert_iex.sdc $(LIB)/dont_use.txt $(CHANNEL_VIEW_FILES) FORCE
+	$(content_stamp)
+
+$(TOP_RESULTS)/3_place.odb: $(STAMPS)/place-top.sum
+	$(call flow,$(TOP_DIR),flow/filbert_iex/config.mk,$(TOP_NETLIST),\
+	    do-yosys do-1_synth do-floorplan do-place)
+
+$(TOP_DIR)/place.def: $(TOP_RESULTS)/3_place.odb
+	$(call export_def,$<,$@)
+	$(call stage_report,$<,$(ROOT)/constraints/filbert_iex.sdc,$(TOP_LIBS_slow),$(TOP_LIBS_fast),0,3_place,$(TOP_DIR)/place.rpt)
+
+cts-top: $(TOP_RESULTS)/4_cts.odb
+
+$(STAMPS)/cts-top.sum: $(TOP_RESULTS)/3_place.odb flow/filbert_iex/config.mk $(TOP_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(TOP_RESULTS)/4_cts.odb: $(STAMPS)/cts-top.sum
+	$(call flow,$(TOP_DIR),flow/filbert_iex/config.mk,$(TOP_NETLIST),do-cts)
+
+route-top: $(TOP_RESULTS)/5_route.odb
+
+$(STAMPS)/route-top.sum: $(TOP_RESULTS)/4_cts.odb flow/filbert_iex/config.mk $(TOP_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(TOP_RESULTS)/5_route.odb: $(STAMPS)/route-top.sum
+	$(call flow,$(TOP_DIR),flow/filbert_iex/config.mk,$(TOP_NETLIST),do-route)
+
+# Disallowed instances in every netlist and layout built so far
+CELL_CHECK_INPUTS := $(CHANNEL_NETLIST) $(CHANNEL_DIR)/place.def $(TOP_NETLIST) $(TOP_DIR)/place.def
+
+check-cells: $(LIB)/approved.txt $(CELL_CHECK_INPUTS)
+	$(PYTHON) scripts/check_cells.py --approved $(LIB)/approved.txt $(CELL_CHECK_INPUTS) \
+	    $(wildcard $(CHANNEL_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds)
+
+# The check must fail on each of these
+CELL_CASES := tests/cases/latch_netlist.v tests/cases/nand4_layout.def $(OUT)/cases/nand4_layout.gds
+
+$(OUT)/cases/nand4_layout.gds: tests/cases/nand4_layout.def
+	@mkdir -p $(@D)
+	strm2gds --lefdef-lefs $(TECH_LEF),$(CELL_LEF) $< $@
+
+check-cells-cases: $(LIB)/approved.txt $(CELL_CASES)
+	@for case in $(CELL_CASES); do \
+	    $(PYTHON) scripts/check_cells.py --approved $(LIB)/approved.txt $$case; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "check_cells passed or broke on $$case (exit $$status)"; exit 1; fi; \
+	done
+	@echo "check_cells failed on all $(words $(CELL_CASES)) bad inputs, as it must"
+
+# Floorplan targets
+check-floorplan: $(CHANNEL_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
+	$(call check_floorplan,channel,$(CHANNEL_RESULTS)/3_place.odb,$(CHANNEL_NETLIST),$(ROOT)/flow/iex_channel/config.mk)
+	$(call check_floorplan,top,$(TOP_RESULTS)/3_place.odb,$(TOP_NETLIST),$(ROOT)/flow/filbert_iex/config.mk)
+
+# A copy of the partition's settings at 70% must fail
+check-floorplan-cases: $(CHANNEL_RESULTS)/3_place.odb
+	@mkdir -p $(OUT)/cases
+	sed 's/^export IEX_UTILIZATION = .*/export IEX_UTILIZATION = 70/' flow/iex_channel/config.mk \
+	    > $(OUT)/cases/channel_config_70.mk
+	@if $(call check_floorplan,channel,$<,$(CHANNEL_NETLIST),$(OUT)/cases/channel_config_70.mk) \
+	    > $(OUT)/cases/check_floorplan.log 2>&1; then \
+	    echo "check_floorplan passed a utilization setting of 70%"; exit 1; \
+	else grep FAIL $(OUT)/cases/check_floorplan.log; echo "check_floorplan failed on the changed copy, as it must"; fi
+
+clean:
+	rm -rf $(OUT)/lib $(OUT)/stamps $(OUT)/cases $(CHANNEL_DIR) $(TOP_DIR)

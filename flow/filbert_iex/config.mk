@@ -1,0 +1,68 @@
+# filbert_iex, the top level with four partitions
+
+export DESIGN_NAME = filbert_iex
+export DESIGN_NICKNAME = filbert_iex
+export PLATFORM = ihp-sg13g2
+
+# IEX_ROOT and IEX_BUILD come from the project Makefile
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FIFO = RM_IHPSG13_2P_256x32_c2_bm_bist
+TABLE = RM_IHPSG13_1P_256x32_c2_bm_bist
+PARTITION_VIEWS = $(IEX_BUILD)/iex_channel/views
+
+export SDC_FILE = $(IEX_ROOT)/constraints/filbert_iex.sdc
+export IEX_SDC_FILE = $(SDC_FILE)
+export IEX_MODE = flow
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(FIFO).lef $(SRAM_DIR)/lef/$(TABLE).lef \
+    $(PARTITION_VIEWS)/iex_channel.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(FIFO).gds $(SRAM_DIR)/gds/$(TABLE).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(FIFO)_slow_1p08V_125C.lib \
+    $(SRAM_DIR)/lib/$(TABLE)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/iex_channel_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(FIFO)_fast_1p32V_m55C.lib \
+    $(SRAM_DIR)/lib/$(TABLE)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/iex_channel_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(FIFO)_typ_1p20V_25C.lib \
+    $(SRAM_DIR)/lib/$(TABLE)_typ_1p20V_25C.lib $(PARTITION_VIEWS)/iex_channel_typ.lib
+export CORNERS = slow fast
+
+# Approved cells only
+export DONT_USE_CELLS = $(file < $(IEX_BUILD)/lib/dont_use.txt)
+
+# Floorplan
+# The die follows from the partitions' outline, the channel between them and
+# a spine sized for the top's own starting utilization.
+export PRE_FLOORPLAN_TCL = $(IEX_ROOT)/flow/scripts/top_outline.tcl
+export IEX_UTILIZATION = 62
+export IEX_CHANNEL_WIDTH = 15
+export IEX_FIFO_CHANNEL = 150
+export MAKE_TRACKS = $(IEX_ROOT)/flow/scripts/tracks.tcl
+export FASTROUTE_TCL = $(IEX_ROOT)/flow/scripts/routing_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export MACRO_PLACEMENT_TCL = $(IEX_ROOT)/flow/scripts/top_macros.tcl
+export POST_MACRO_PLACE_TCL = $(IEX_ROOT)/flow/scripts/open_channels.tcl
+export IEX_CHANNEL_DENSITY = 30
+export TAPCELL_TCL = $(IEX_ROOT)/flow/scripts/rows.tcl
+export MACRO_PLACE_HALO = 4.8 3.78
+export PDN_TCL = $(IEX_ROOT)/flow/scripts/top_pdn.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(IEX_ROOT)/flow/scripts/top_pins.tcl
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal2 Metal4
+export PLACE_DENSITY = 0.62
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the clock nets too. Without a bound the
+# tree builder spends skew on late paths (957 ps in the partition), and
+# 0.3 ns is what sign-off allows at the port registers.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(IEX_ROOT)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(IEX_ROOT)/flow/scripts/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export SKIP_REPORT_METRICS = 1

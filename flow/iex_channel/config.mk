@@ -1,0 +1,63 @@
+# iex_channel, the hardened channel partition
+
+export DESIGN_NAME = iex_channel
+export DESIGN_NICKNAME = iex_channel
+export PLATFORM = ihp-sg13g2
+
+# IEX_ROOT and IEX_BUILD come from the project Makefile
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+export SDC_FILE = $(IEX_ROOT)/constraints/iex_channel.sdc
+export IEX_SDC_FILE = $(SDC_FILE)
+export IEX_MODE = flow
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# Approved cells only
+export DONT_USE_CELLS = $(file < $(IEX_BUILD)/lib/dont_use.txt)
+
+# Floorplan
+# The outline follows from the starting utilization, and the height to width
+# ratio is the one at which the die of the top comes out 1.2:1.
+export PRE_FLOORPLAN_TCL = $(IEX_ROOT)/flow/scripts/channel_outline.tcl
+export IEX_UTILIZATION = 62
+export IEX_ASPECT = 0.685
+export IEX_BANK_CHANNEL_MIN = 40
+export MAKE_TRACKS = $(IEX_ROOT)/flow/scripts/tracks.tcl
+export FASTROUTE_TCL = $(IEX_ROOT)/flow/scripts/routing_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MACRO_PLACEMENT_TCL = $(IEX_ROOT)/flow/scripts/channel_macros.tcl
+export POST_MACRO_PLACE_TCL = $(IEX_ROOT)/flow/scripts/open_channels.tcl
+export IEX_CHANNEL_DENSITY = 30
+export TAPCELL_TCL = $(IEX_ROOT)/flow/scripts/rows.tcl
+# A narrow halo keeps the bank pin channels open for the capture registers.
+export MACRO_PLACE_HALO = 4.8 3.78
+export PDN_TCL = $(IEX_ROOT)/flow/scripts/channel_pdn.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(IEX_ROOT)/flow/scripts/channel_pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+export PLACE_DENSITY = 0.62
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the clock nets too. Without a bound the
+# tree builder spends skew on late paths (957 ps in the partition), and
+# 0.3 ns is what sign-off allows at the port registers.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(IEX_ROOT)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(IEX_ROOT)/flow/scripts/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,35 @@
+# Figures of a saved stage for the run table
+
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $::env(IEX_LIBS_[string toupper $corner]) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(IEX_ODB)
+set ::env(IEX_MODE) func
+set ::clock_tree_built $::env(IEX_TREE_BUILT)
+read_sdc $::env(IEX_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isFiller]} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        incr cells
+    }
+}
+
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+puts [format "figures: stage %s cells %d cell_area_um2 %.0f setup_wns_ns %.3f setup_tns_ns %.2f hold_wns_ns %.3f" \
+    $::env(IEX_STAGE) $cells $cell_area $setup_wns $setup_tns $hold_wns]
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -digits 3
+report_checks -path_delay min -digits 3
