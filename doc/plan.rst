@@ -78,11 +78,12 @@ Data flow
 Line buffer and sweep
 ~~~~~~~~~~~~~~~~~~~~~
 
-Line *n* is written into bank *n* mod 5, one 48-bit word per beat. Sweep *n*
+Lines are written into the five banks in rotation, one 48-bit word per beat
+(a counter picks the bank, since 4,096 lines are not a multiple of five). Sweep *n*
 starts in the cycle after line *n*'s last write and reads rows *n*-3 to *n*
 (rows 0 to 3 of the sweep) one word per cycle, all four banks at the same
-address. Line *n*+1 writes bank (*n*+1) mod 5, which no sweep reads at that
-time, and line *n*+2 writes the bank of sweep *n*'s row 0, so a write into a
+address. Line *n*+1 writes the fifth bank, which no sweep reads at that time, and
+line *n*+2 writes the bank of sweep *n*'s row 0, so a write into a
 bank waits (``pix_tready`` low) until the sweep that reads it is done. At full
 rate sweep *n* ends while line *n*+1 is written, so the input never waits.
 
@@ -101,7 +102,9 @@ equal or earlier line is served by sweep *n*.
 
 The sweep walks words in order. For the head cluster it computes the last-tap
 word *w* (below). When *w* equals the current word, the cluster goes to a
-lane; up to ``LANES`` clusters go in one cycle, in map order. When *w* is
+lane; up to ``LANES`` clusters go in one cycle, in map order, plus one more
+that needs no pixels, so a full-rate lattice loses no cycle at the end of a
+line. When *w* is
 ahead, the sweep moves on. When *w* is behind (coefficients changed inside the
 map line), the sweep moves its address back to *w* - 1, refills the capture
 and history registers and then issues. Clusters that need no pixels (empty
@@ -262,7 +265,9 @@ The reference point of the line is (x16, y16) = (8192, 16 Y + 8), and
 ``pos_sweep`` = ((its y' >> 4) + 2) mod 4,096. An empty slot gives
 x' = ``0x8000``. When the filter publishes a new state, the transform
 computes dxT and dyT again and uses them from the next beat on, even inside a
-map line, and marks that beat ``pos_update``.
+map line, and marks that beat ``pos_update``. The map line's end travels to
+the merger in a queue of eight line-end entries, so the transform waits when
+eight map lines lie between it and the merger.
 
 Fold
 ~~~~
@@ -315,7 +320,11 @@ and nothing changes. Otherwise:
      P[i][j] = P[i][j] - mul(K[i], u[j])         i <= j
 
 The y update starts from the state and covariance that the x update left. A
-scalar update with S <= 0 is skipped. The filter then publishes (s, ``ref``)
+scalar update with S <= 0 is skipped; a measurement whose two updates are
+both skipped still counts as applied and is published. A measurement with
+M0 = 0 is always rejected. A load during an update ends the update, which is
+then neither counted nor published. The filter publishes as soon as the state
+is final and finishes the covariance in the next few cycles. The filter then publishes (s, ``ref``)
 to the transform and the scheduler as one set. An applied measurement counts
 in ``UPDATES`` bits 15:0, a rejected one in bits 31:16. The update, with its
 fold, must take at most 100 cycles.
@@ -350,8 +359,11 @@ and lines wy to wy + 7 that it receives after the command:
    M0 = sum of v,  Mx = sum of v (x - wx),  My = sum of v ((line - wy) mod 4096)
 
 It closes the slot on the window's last pixel and sends the moments. The top
-adds the four channels' moments of a slot and, once all four are in, frees the
-slot and passes the sums to the filter. Measurements reach the filter in the
+adds the four channels' moments of a slot and, once all four are in, divides
+for the centroid and passes the measurement to the filter. The slot is freed
+when its measurement is taken into the measurement register. Clearing
+``table_valid`` sends no cancel command: windows still open are summed and
+dropped. Window placement is serial and takes about 50 cycles an entry. Measurements reach the filter in the
 order in which their windows complete; a measurement that arrives while the
 filter is busy waits for it.
 
@@ -454,11 +466,11 @@ Latency budgets
    * - fold and measurement update
      - 100
    * - new coefficients in the transform
-     - 4
+     - 10
    * - next beat through the transform to all four partitions
      - 8
    * - total, against 160
-     - 147
+     - 153
 
 .. list-table:: End to end
    :header-rows: 1
