@@ -1,0 +1,342 @@
+"""Test cases of the top-level testbench, one Case per run."""
+
+import sys
+
+import iex
+from iex import State
+from cases import Case, Segment, Action, ONE, px, yaw_a, TOP_REGS
+
+SCALE_1_0002 = px(2048 * 2e-4)
+
+
+def lattice(words, offsets=(12, 44)):
+    return [64 * k + offset for k in words for offset in offsets]
+
+
+def spread(i, x16):
+    return (7 * i + 3) % 16
+
+
+def load_state(state):
+    """Writes that load `state` into the filter through X0 and CTRL."""
+    writes = [(0, TOP_REGS[name], value & 0xFFFFFFFF)
+              for name, value in zip(("X0_DX", "X0_DY", "X0_A", "X0_B"), state.s)]
+    return writes + [(0, TOP_REGS["CTRL"], 0x3)]
+
+
+def top_state(segment, dx=0, dy=0, a=0, b=0, ref=0):
+    segment.top.update({"X0_DX": dx, "X0_DY": dy, "X0_A": a, "X0_B": b, "REF0": ref & 0xFFF})
+
+
+def reserved_in(segment, first, count):
+    """Reserved codes in the records of map lines first .. first+count-1."""
+    beats = sum(len(line.beats()) for line in segment.lines[:first])
+    span = sum(len(line.beats()) for line in segment.lines[first:first + count])
+    codes = [v for e in segment.entries if beats <= e[0] < beats + span for rec in e[4] for v in rec]
+    return codes.count(iex.CODE_RESERVED)
+
+
+# Sustained workload
+
+def workload():
+    case = Case("workload")
+    seg = Segment(100, seed=0x5EED0001)
+    top_state(seg, px(0.3125), px(0.1875), yaw_a(0.1), SCALE_1_0002, ref=104)
+    for y in range(101, 111):
+        seg.add_line(y, lattice(range(256)), spread)
+    case.add(seg)
+    return case
+
+
+# Fiducial loop
+
+def fiducial_filter(q, r, min_m0):
+    def run(segment):
+        state = segment.state0()
+        filt = iex.Filter(state, q, r, min_m0, enabled=True)
+        pixels = segment.pixels()
+        states = [state.copy()]
+        closes = []
+        skipped = 0
+        for entry in segment.table[:-1]:
+            xf, yf = entry & 0x3FF, entry >> 10
+            wx, wy = iex.fiducial_window(filt.state, xf, yf)
+            if wx < 0 or wx + 7 > 1023:
+                skipped += 1
+                continue
+
+            # The window may be placed with any recent state, and must
+            # measure the same centroid with each
+            centroids = set()
+            for older in states[-3:] + [filt.state]:
+                ox, oy = iex.fiducial_window(older, xf, yf)
+                m0, mx, my = iex.window_moments(pixels, ox, oy, segment.background)
+                centroids.add((m0, ox * m0 + mx, oy * m0 + my))
+            assert len(centroids) == 1, "bead at %d, %d is cut by its window" % (xf, yf)
+
+            m0, mx, my = iex.window_moments(pixels, wx, wy, segment.background)
+            if filt.measure(m0, mx, my, wx, wy, xf, yf):
+                states.append(filt.state.copy())
+                closes.append((wx + 7) << 12 | (wy + 7) & 0xFFF)
+
+        # Beats of the line served by sweep n may use a state only after its
+        # window closed (line c <= n + 1), and must use it once the map was
+        # held back until line n - lead, two lines after the close
+        candidates = []
+        sweep = iex.first_sweep(segment.start_line) - 1
+        for line in segment.lines:
+            sweep = iex.next_sweep(sweep, iex.pos_sweep(states[0], line.y))
+            low = max([0] + [k for k, c in enumerate(closes, start=1)
+                             if iex.line_diff(sweep - segment.lead, (c & 0xFFF) + 2) >= 0])
+            high = max([0] + [k for k, c in enumerate(closes, start=1)
+                              if iex.line_diff(sweep + 1, c & 0xFFF) >= 0])
+            candidates += [list(range(low, high + 1)) for _ in line.beats()]
+
+        final = states[-1]
+        segment.checks += [(0, TOP_REGS[name], 0xFFFFFFFF, value & 0xFFFFFFFF)
+                           for name, value in zip(("STATE_DX", "STATE_DY", "STATE_A", "STATE_B"),
+                                                  final.s)]
+        segment.checks += [(0, TOP_REGS["STATE_REF"], 0xFFF, final.ref),
+                           (0, TOP_REGS["UPDATES"], 0xFFFFFFFF, filt.rejected << 16 | filt.applied),
+                           (0, TOP_REGS["FID_SKIPPED"], 0xFFFFFFFF, skipped)]
+        return states, candidates, closes
+    return run
+
+
+def fiducial():
+    case = Case("fiducial")
+    seg = Segment(200, seed=0x5EED0002, shift=3)
+    seg.background = 511
+    seg.lead = 2
+    truth = State(px(0.40), px(-0.30), yaw_a(0.3), SCALE_1_0002, ref=200)
+    top_state(seg, px(0.15), px(-0.10), yaw_a(0.15), px(0.2), ref=200)
+    q = (ONE >> 10, ONE >> 10, ONE >> 12, ONE >> 12)
+    seg.top.update({"Q_DX": q[0], "Q_DY": q[1], "Q_A": q[2], "Q_B": q[3], "KALMAN_EN": 1})
+
+    amplitude = (2400, 1800, 3000, 1200)
+    for yf in (210, 218, 226):
+        seg.add_bead(150, yf, truth, amplitude)
+        seg.add_bead(870, yf, truth, amplitude)
+        if yf == 218:
+            seg.table.append(221 << 10 | 1021)
+    seg.table.append(((200 + 1000) & 0xFFF) << 10 | 512)
+    seg.table_valid = True
+    seg.top["FID_COUNT"] = len(seg.table)
+
+    # The map ends at x = 860, so the last words of each sweep free nothing
+    for y in range(201, 233):
+        seg.add_line(y, lattice(range(215)), spread)
+    seg.filter = fiducial_filter(q, 0x4000, 0x40)
+    case.add(seg)
+    return case
+
+
+# Back-pressure, stalls and blanking; the map is sparse so it stays ahead
+
+def stalls():
+    case = Case("stalls")
+    seg = Segment(300, seed=0x5EED0003)
+    top_state(seg, px(0.5), px(-0.25), yaw_a(0.2), SCALE_1_0002, ref=306)
+    for y in range(301, 313):
+        seg.add_line(y, lattice(range(1, 256, 4)), spread)
+    case.add(seg)
+    return case
+
+
+# Strip edges, late lines, the 4,096-line wrap, and the R1 case
+
+def edge_columns():
+    columns = [0, 8, 12, 15, 16, 17, 24, 32, 40, 48, 63, 64]
+    columns += [16 * 1020 + k for k in (0, 4, 8, 15)] + [16 * 1021 + k for k in (0, 4, 8, 12, 15)]
+    columns += [16 * 1022 + k for k in (0, 8)] + [16 * 1023 + 15]
+    columns += lattice(range(40, 250, 10))
+    return sorted(columns)
+
+
+def edges():
+    case = Case("edges")
+
+    # Across the wrap with yaw and scale, a late line, a skipped line and a gap
+    seg = Segment(4086, seed=0x5EED0004)
+    top_state(seg, px(0.25), px(0.3125), yaw_a(0.5), SCALE_1_0002, ref=4090)
+    for y in list(range(4087, 4093)) + [4080] + list(range(4093, 4096)) + [1, 2, 5, 6, 7]:
+        seg.add_line(y, edge_columns(), spread)
+    case.add(seg)
+
+    # R1: dy = 0.45, A (100.0, 1000.70) then B (200.0, 1000.20)
+    seg = Segment(997, seed=0x5EED0005)
+    top_state(seg, dy=px(0.45), ref=1000)
+    seg.add_line(998, lattice(range(0, 256, 8)), spread)
+    seg.add_line(999, lattice(range(0, 256, 8)), spread)
+    fractions = iter([11, 3])
+    seg.add_line(1000, [1600, 3200], lambda i, x: next(fractions))
+    seg.add_line(1001, lattice(range(1, 255)), lambda i, x: i % 16)
+    case.add(seg)
+    assert reserved_in(seg, 2, 2) == 0
+
+    # Yaw drift: a lattice line at y' close to a line boundary, split near x = 500
+    seg = Segment(1500, seed=0x5EED0006)
+    top_state(seg, dy=px(0.4375 + 0.0012), a=yaw_a(0.1), ref=1503)
+    for y in range(1501, 1505):
+        seg.add_line(y, lattice(range(1, 255)), lambda i, x: 9)
+    case.add(seg)
+    assert reserved_in(seg, 0, 4) == 0
+    return case
+
+
+# Registration changes: two map lines on one sweep, a change inside a map
+# line, and a long run far from the reference line
+
+def registration():
+    case = Case("registration")
+
+    seg = Segment(500, seed=0x5EED0007)
+    start = State(px(0.5), px(0.25), 0, 0, ref=505)
+    top_state(seg, *start.s, ref=505)
+    for y in range(501, 511):
+        seg.add_line(y, lattice(range(4, 252)), spread)
+    falling = State(px(0.5), px(-1.0), 0, 0, ref=505)
+    shifted = State(px(-7.5), px(-1.0), 0, 0, ref=505)
+    seg.actions = [Action(3, 0, load_state(falling), falling, drain=True, settle=600),
+                   Action(6, 100, load_state(shifted), shifted, drain=False)]
+    case.add(seg)
+    assert seg.sweeps[3] == seg.sweeps[2] + 1 and iex.pos_sweep(falling, 504) == seg.sweeps[2]
+
+    seg = Segment(1200, seed=0x5EED0008)
+    top_state(seg, px(0.125), px(-0.0625), yaw_a(0.5), SCALE_1_0002, ref=1200 - 1900)
+    for y in range(1201, 1225):
+        seg.add_line(y, lattice(range(2, 254, 4)), spread)
+    case.add(seg)
+    return case
+
+
+# Every interpolation phase, empty slots, and four different channels
+
+def aim_phases(segment, state, y, sweep, covered):
+    """Cluster positions of one map line, picked to reach phases not yet covered."""
+    x16_list, fractions = [], []
+    for k in range(256):
+        choice = None
+        for frac in range(16):
+            xi, yi = iex.transform(state, y, 64 * k, 16 * y + frac)
+            u = iex.sweep_rows_phase(yi, sweep)
+            for offset in range(64):
+                if (((xi + offset) & 15), u) not in covered and 0 <= u < 48:
+                    choice = (offset, frac)
+                    break
+            if choice:
+                break
+        offset, frac = choice or ((5 * k + y) % 64, (3 * k + y) % 16)
+        xi, yi = iex.transform(state, y, 64 * k + offset, 16 * y + frac)
+        xs, u = iex.sext(xi, 16), iex.sweep_rows_phase(yi, sweep)
+        if 0 <= u < 48 and 1 <= xs >> 4 <= 1021:
+            covered.add((xs & 15, u))
+        x16_list.append(64 * k + offset)
+        fractions.append(frac)
+    return x16_list, fractions
+
+
+def phases():
+    case = Case("phases")
+    seg = Segment(700, seed=0x5EED0009)
+    top_state(seg, px(0.0625), px(0.4375), yaw_a(2.0), px(64), ref=708)
+    state = seg.state0()
+
+    # Two map lines of one nominal line share a sweep, so the second takes
+    # the outer phases; the line after it is skipped to catch up
+    covered = set()
+    sweep = iex.first_sweep(seg.start_line) - 1
+    y = 701
+    while y < 725:
+        for copy in range(2 if y % 3 == 0 else 1):
+            sweep = iex.next_sweep(sweep, iex.pos_sweep(state, y))
+            x16, fractions = aim_phases(seg, state, y, sweep, covered)
+            if copy:
+                x16, fractions = x16[::3], fractions[::3]
+            seg.add_line(y, x16, lambda i, x, f=fractions: f[i])
+        if y == 705:
+            seg.add_line(y, [])
+            sweep = iex.next_sweep(sweep, iex.pos_sweep(state, y))
+        if y == 709:
+            seg.add_line(y, x16[:7], lambda i, x, f=fractions: f[i])
+            sweep = iex.next_sweep(sweep, iex.pos_sweep(state, y))
+        y += 2 if y % 3 == 0 else 1
+    case.add(seg)
+
+    covered = set()
+    for line, sweep in zip(seg.lines, seg.sweeps):
+        for slot in line.slots:
+            xi, yi = iex.transform(state, line.y, slot[1], slot[2])
+            xs, u = iex.sext(xi, 16), iex.sweep_rows_phase(yi, sweep)
+            if 0 <= u < 48 and 1 <= xs >> 4 <= 1021:
+                covered.add((xs & 15, u))
+    missing = sorted({u for u in range(48) for f in range(16) if (f, u) not in covered})
+    assert not missing, "phases not covered: u in %s" % missing
+    return case
+
+
+# Configuration ring: a short stream for the table and reset checks
+
+def ring():
+    case = Case("ring")
+    seg = Segment(40, seed=0x5EED000A)
+    top_state(seg, px(0.25), px(0.125), ref=44)
+    for y in range(41, 47):
+        seg.add_line(y, lattice(range(3, 256, 16)), spread)
+    case.add(seg)
+    return case
+
+
+# Resets: one segment per reset, each with its own start line and state
+
+def resets():
+    case = Case("resets")
+    plans = [(900, State(px(0.375), px(0.25), yaw_a(0.2), 0, ref=905)),
+             (1700, State(px(-0.5), px(-0.1875), 0, SCALE_1_0002, ref=1710)),
+             (0, State(ref=0)),
+             (2500, State(px(0.25), px(0.0625), yaw_a(-0.3), 0, ref=2504)),
+             (3000, State(px(0.125), px(0.3125), 0, 0, ref=3003))]
+    for number, (start, state) in enumerate(plans):
+        seg = Segment(start, seed=0x5EED0010 + number)
+        if start:
+            top_state(seg, *state.s, ref=state.ref)
+        for y in range(start + 1, start + 9):
+            seg.add_line(y, lattice(range(number, 256, 8)), spread)
+        if number >= 3:
+            truth = State(px(0.25), px(0.0625), yaw_a(-0.3), 0, ref=state.ref)
+            for yf in (start + 4, start + 7):
+                seg.add_bead(300, yf, truth, (1000, 1000, 1000, 1000))
+            seg.table.append(((start + 1000) & 0xFFF) << 10 | 512)
+            seg.top["FID_COUNT"] = len(seg.table)
+            seg.top["MIN_M0"] = 0x40
+            seg.background = 0
+            if number == 3:
+                # Measurements are rejected (KALMAN_EN is 0) but counted
+                seg.table_valid = True
+                seg.checks += [(0, TOP_REGS["STATUS"], 0x2, 0x2),
+                               (0, TOP_REGS["UPDATES"], 0xFFFF0000, 0, True)]
+            else:
+                # The table was lost with the reset and is not written again
+                seg.start_writes = lambda: []
+                seg.checks += [(0, TOP_REGS["STATUS"], 0x2, 0x0),
+                               (0, TOP_REGS["UPDATES"], 0xFFFFFFFF, 0),
+                               (0, TOP_REGS["FID_SKIPPED"], 0xFFFFFFFF, 0)]
+        case.add(seg)
+    return case
+
+
+RUNS = [workload, fiducial, stalls, edges, registration, phases, ring, resets]
+
+
+def main(names):
+    for run in RUNS:
+        if names and run.__name__ not in names:
+            continue
+        case = run()
+        case.write()
+        print("%-13s %2d segments %6d map beats %6d expected" %
+              (case.name, len(case.segments), len(case.map), len(case.exp)))
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

@@ -1,0 +1,420 @@
+// Test sequences of filbert_iex_tb, one task per +test= name
+
+task automatic expect_register(int node, int addr, logic [31:0] mask, logic [31:0] want, string what);
+  logic [31:0] value;
+  ring_read(node, addr, value);
+  if ((value & mask) != (want & mask)) begin
+    fail($sformatf("%s: node %0d register %02x is %h, expected %h", what, node, addr, value & mask, want & mask));
+  end
+endtask
+
+// Sustained workload
+task automatic test_workload();
+  int first, last;
+  longint records, cycles;
+  measure_latency = 1;
+  run_segments(5000);
+  first = 1;
+  last = map_line_number - 1;
+  records = 2 * (line_first_beat[last] - line_first_beat[first]);
+  cycles = line_first_time[last] - line_first_time[first];
+  $display("records %0d in %0d cycles between map lines %0d and %0d", records, cycles, first, last);
+  $display("FIGURE clusters_per_kcycle %0d", records * 1000 / cycles);
+  $display("FIGURE line_latency_cycles %0d", latency_max);
+endtask
+
+// Filter state seen over the ring while the fiducial stream runs
+task automatic watch_filter(int segment);
+  logic [31:0] count_first, count_second, dy;
+  int low, high, matched;
+  while (!checking || out_beats == 0) @(posedge clk);
+  while (out_beats < param[segment][PARAM_BEATS] - 200) begin
+    repeat (1500) @(posedge clk);
+    ring_read(NODE_TOP, TOP_UPDATES, count_first);
+    ring_read(NODE_TOP, TOP_STATE_DY, dy);
+    ring_read(NODE_TOP, TOP_UPDATES, count_second);
+    low = int'(count_first[15:0]);
+    high = int'(count_second[15:0]);
+    matched = 0;
+    for (int k = low; k <= high && k < state_count[segment]; k++) if (state_word[segment][k][1] == dy) matched = 1;
+    if (!matched) fail($sformatf("STATE_DY %h matches no filter state from update %0d to %0d", dy, low, high));
+  end
+endtask
+
+task automatic test_fiducial();
+  logic [31:0] loop_last, loop_max;
+  longint bound, close_time;
+  fork
+    watch_filter(0);
+  join_none
+  run_segments(5000);
+
+  // Bench's own bound: window close to the first record made with its update
+  bound = 0;
+  for (int k = 1; k <= close_count[0]; k++) begin
+    close_time = 0;
+    for (int c = 0; c < 4; c++) begin
+      int key;
+      key = c << 22 | (close_key[0][k] & 'hFFF) << 10 | close_key[0][k] >> 14;
+      if (watch_time[key] > close_time) close_time = watch_time[key];
+    end
+    if (k <= state_index && state_first_time[k] - close_time > bound) bound = state_first_time[k] - close_time;
+  end
+  ring_read(NODE_TOP, TOP_LOOP_LAST, loop_last);
+  ring_read(NODE_TOP, TOP_LOOP_MAX, loop_max);
+  $display("LOOP_LAST %0d LOOP_MAX %0d, bench bound %0d cycles", loop_last, loop_max, bound);
+  if (state_index != close_count[0]) fail($sformatf("records used %0d of %0d filter updates", state_index, close_count[0]));
+  if (loop_max == 0 || loop_last == 0) fail("fiducial loop monitor never counted");
+  if (loop_last > loop_max) fail("LOOP_LAST above LOOP_MAX");
+  if (loop_max > bound) fail($sformatf("LOOP_MAX %0d above the bench's own bound %0d", loop_max, bound));
+  $display("FIGURE fiducial_loop_cycles %0d", loop_max);
+endtask
+
+// Back-pressure on every port, line blanking and one stalled channel
+task automatic test_stalls();
+  int stalled;
+  for (int c = 0; c < 4; c++) begin
+    gap_percent[c] = 10 + random_below(25);
+    blank_max[c] = 80;
+  end
+  map_gap_percent = 30;
+  ready_percent = 65;
+  stalled = int'(run_seed % 4);
+  stall_from[stalled] = 4000 + random_below(500);
+  stall_to[stalled] = stall_from[stalled] + 1500;
+  $display("channel %0d stalled from cycle %0d to %0d", stalled, stall_from[stalled], stall_to[stalled]);
+  run_segments(20000);
+endtask
+
+// Configuration ring
+
+// Sends raw bytes, and pulses one reset for its minimum length starting
+// reset_at ring cycles after the first byte (negative: no reset)
+task automatic send_bytes(logic [7:0] bytes [], int reset_at, bit core, output logic [7:0] status,
+                          output bit returned);
+  logic [55:0] frame;
+  real phase;
+  phase = 1.0 + random_below(30000) / 1000.0;
+  while (ring_busy) @(posedge ring_clk);
+  ring_busy = 1;
+  ring_frames.delete();
+  @(posedge ring_clk);
+  if (reset_at >= 0) begin
+    fork
+      begin
+        repeat (reset_at) @(posedge ring_clk);
+        #(phase);
+        if (core) rst_n = 1'b0;
+        else ring_rst_n = 1'b0;
+        #160;
+        if (core) rst_n = 1'b1;
+        else ring_rst_n = 1'b1;
+      end
+    join_none
+  end
+  for (int i = 0; i < bytes.size(); i++) begin
+    #(DRIVE_NS);
+    ring_in_valid = 1'b1;
+    ring_in_data = bytes[i];
+    @(posedge ring_clk);
+  end
+  #(DRIVE_NS);
+  ring_in_valid = 1'b0;
+  ring_in_data = 8'h00;
+  returned = 0;
+  status = 8'h00;
+  for (int wait_cycles = 0; wait_cycles < 16 && !returned; wait_cycles++) begin
+    @(posedge ring_clk);
+    if (ring_frames.size() != 0) returned = 1;
+  end
+  if (returned) begin
+    frame = ring_frames.pop_front();
+    status = frame[55:48];
+  end
+  ring_busy = 0;
+  repeat (8) @(posedge ring_clk);
+endtask
+
+task automatic frame_with_reset(int node, int op, int addr, logic [31:0] data, int reset_at, bit core,
+                                output logic [7:0] status, output bit returned);
+  logic [7:0] bytes [];
+  bytes = new[7];
+  for (int i = 0; i < 7; i++) bytes[i] = frame_byte(node, op, addr, data, i);
+  send_bytes(bytes, reset_at, core, status, returned);
+endtask
+
+function automatic logic [7:0] frame_byte(int node, int op, int addr, logic [31:0] data, int index);
+  case (index)
+    0: return 8'(node << 5 | op << 3);
+    1: return 8'(addr);
+    6: return 8'h00;
+    default: return data[8 * (index - 2) +: 8];
+  endcase
+endfunction
+
+task automatic test_ring();
+  logic [7:0] status;
+  logic [31:0] value, table_addr, read_data;
+  logic [7:0] bytes [];
+  bit returned;
+  int taken;
+
+  // Core held in reset: ring-domain registers only
+  release_then_assert();
+  rst_n = 1'b0;
+  ring_rst_n = 1'b0;
+  #160;
+  ring_rst_n = 1'b1;
+  repeat (3) @(posedge ring_clk);
+
+  expect_register(NODE_TOP, TOP_KALMAN_EN, 32'h1, 0, "reset value");
+  for (int addr = 'h04; addr <= 'h07; addr++) expect_register(NODE_TOP, addr, '1, 0, "reset value");
+  for (int addr = 'h08; addr <= 'h0B; addr++) expect_register(NODE_TOP, addr, '1, 32'h0010_0000, "reset value");
+  for (int addr = 'h0C; addr <= 'h0F; addr++) expect_register(NODE_TOP, addr, '1, 0, "reset value");
+  expect_register(NODE_TOP, TOP_R, '1, 32'h0000_4000, "reset value");
+  expect_register(NODE_TOP, TOP_REF0, 32'hFFF, 0, "reset value");
+  expect_register(NODE_TOP, TOP_FID_COUNT, 32'h1FF, 0, "reset value");
+  expect_register(NODE_TOP, TOP_MIN_M0, '1, 32'h40, "reset value");
+  expect_register(NODE_TOP, TOP_TABLE_ADDR, 32'hFF, 0, "reset value");
+  for (int c = 0; c < 4; c++) begin
+    expect_register(c + 1, CH_START_LINE, 32'hFFF, 0, "reset value");
+    expect_register(c + 1, CH_BACKGROUND, 32'hFFF, 0, "reset value");
+  end
+
+  // Writable registers keep what was written
+  for (int addr = 'h04; addr <= 'h10; addr++) begin
+    ring_write(NODE_TOP, addr, 32'h8000_0001 ^ (addr * 32'h0101_0303));
+    expect_register(NODE_TOP, addr, '1, 32'h8000_0001 ^ (addr * 32'h0101_0303), "written value");
+  end
+  ring_write(NODE_TOP, TOP_REF0, 32'hABC);
+  expect_register(NODE_TOP, TOP_REF0, 32'hFFF, 32'hABC, "written value");
+  ring_write(NODE_TOP, TOP_FID_COUNT, 32'h100);
+  expect_register(NODE_TOP, TOP_FID_COUNT, 32'h1FF, 32'h100, "written value");
+  for (int c = 0; c < 4; c++) begin
+    ring_write(c + 1, CH_START_LINE, 32'h123 + c);
+    ring_write(c + 1, CH_BACKGROUND, 32'h456 + c);
+  end
+  for (int c = 0; c < 4; c++) begin
+    expect_register(c + 1, CH_START_LINE, 32'hFFF, 32'h123 + c, "written value");
+    expect_register(c + 1, CH_BACKGROUND, 32'hFFF, 32'h456 + c, "written value");
+  end
+
+  // Broadcast write: X0_DX at the top and BACKGROUND in every channel
+  ring_frame(NODE_ALL, OP_WRITE, 'h04, 32'h0000_0ABC, status, read_data, returned);
+  if (!returned || !status[0]) fail("broadcast write not taken");
+  expect_register(NODE_TOP, TOP_X0_DX, '1, 32'hABC, "broadcast");
+  for (int c = 0; c < 4; c++) expect_register(c + 1, CH_BACKGROUND, 32'hFFF, 32'hABC, "broadcast");
+
+  // Not taken: read-only and missing registers, nodes that do not exist,
+  // and anything that must cross into a core that is in reset
+  ring_frame(NODE_TOP, OP_WRITE, TOP_INFO, 32'h1, status, read_data, returned);
+  if (!returned || status[0]) fail("write to INFO was taken or lost");
+  ring_frame(NODE_TOP, OP_WRITE, TOP_STATE_DX, 32'h1, status, read_data, returned);
+  if (!returned || status[0]) fail("write to STATE_DX was taken or lost");
+  ring_frame(2, OP_WRITE, CH_LINE_COUNT, 32'h1, status, read_data, returned);
+  if (!returned || status[0]) fail("write to LINE_COUNT was taken or lost");
+  ring_frame(NODE_TOP, OP_WRITE, 'h3F, 32'h1, status, read_data, returned);
+  if (!returned || status[0]) fail("write to a missing address was taken or lost");
+  ring_frame(5, OP_WRITE, 'h03, 32'h1, status, read_data, returned);
+  if (!returned || status[0]) fail("write to node 5 was taken or lost");
+  ring_frame(NODE_TOP, OP_NOP, 'h03, 32'h1234_5678, status, read_data, returned);
+  if (!returned || !status[0]) fail("no-operation frame lost or not taken");
+  expect_register(NODE_TOP, TOP_CTRL, '1, 0, "read of the write-only CTRL");
+  expect_register(3, 'h3F, '1, 0, "read of a missing address");
+  ring_frame(NODE_TOP, OP_WRITE, TOP_TABLE_DATA, 32'h0001_2345, status, read_data, returned);
+  if (!returned || status[0]) fail("table write taken while the core is in reset");
+  ring_frame(NODE_TOP, OP_WRITE, TOP_CTRL, 32'h1, status, read_data, returned);
+  if (!returned || status[0]) fail("apply taken while the core is in reset");
+  expect_register(NODE_TOP, TOP_TABLE_ADDR, 32'hFF, 0, "table address after a refused write");
+  ring_write(NODE_TOP, TOP_KALMAN_EN, 32'h1);
+
+  // Core out of reset
+  rst_n = 1'b1;
+  wait_ready();
+  expect_register(NODE_TOP, TOP_INFO, '1, 32'h0004_0002, "INFO");
+  ring_read(NODE_TOP, TOP_INFO, value);
+  for (int c = 0; c < 4; c++) expect_register(c + 1, CH_INFO, 32'h00FF_000F, {8'h00, value[7:0], 12'h000, 4'(c)}, "channel INFO");
+  expect_register(NODE_TOP, TOP_STATUS, 32'h3, 32'h1, "STATUS after reset");
+  for (int c = 0; c < 4; c++) expect_register(c + 1, CH_STATUS, 32'h1, 32'h1, "channel STATUS");
+
+  // Posted read: a collect after a completed one finds nothing
+  ring_read(NODE_TOP, TOP_STATUS, value);
+  ring_frame(NODE_TOP, OP_COLLECT, TOP_STATUS, 32'h1357_9BDF, status, read_data, returned);
+  if (!returned || !status[0] || status[1]) fail("second collect of one read returned data or was not taken");
+
+  // Table writes: TABLE_ADDR advances by exactly the writes taken
+  ring_write(NODE_TOP, TOP_TABLE_ADDR, 32'h10);
+  taken = 0;
+  for (int i = 0; i < 6; i++) begin
+    ring_frame(NODE_TOP, OP_WRITE, TOP_TABLE_DATA, 32'(i) << 10 | 32'(100 + i), status, read_data, returned);
+    if (returned && status[0]) taken++;
+  end
+  expect_register(NODE_TOP, TOP_TABLE_ADDR, 32'hFF, 32'h10 + taken, "table address after back-to-back writes");
+  ring_write(NODE_TOP, TOP_CTRL, 32'h4);
+  expect_register(NODE_TOP, TOP_STATUS, 32'h2, 32'h2, "table_valid set");
+  ring_write(NODE_TOP, TOP_CTRL, 32'h8);
+  expect_register(NODE_TOP, TOP_STATUS, 32'h2, 32'h0, "table_valid cleared");
+
+  // A core reset that starts in each byte of a table write (R3)
+  for (int offset = 0; offset < 7; offset++) begin
+    wait_ready();
+    ring_read(NODE_TOP, TOP_TABLE_ADDR, table_addr);
+    frame_with_reset(NODE_TOP, OP_WRITE, TOP_TABLE_DATA, 32'h0004_0C00 + offset, offset, 1, status, returned);
+    if (!returned) fail("table write lost in a core reset");
+    expect_register(NODE_TOP, TOP_TABLE_ADDR, 32'hFF, table_addr + status[0],
+                    $sformatf("table address after a core reset in byte %0d (taken %0d)", offset, status[0]));
+    expect_register(NODE_TOP, TOP_STATUS, 32'h2, 32'h0, "table_valid after a core reset");
+  end
+
+  // During a ring reset nothing comes back; afterwards the registers are at
+  // their defaults, and a frame in the first cycle is taken or refused whole
+  ring_write(NODE_TOP, TOP_X0_DY, 32'h1234);
+  ring_rst_n = 1'b0;
+  ring_frame(NODE_TOP, OP_WRITE, TOP_X0_DX, 32'h55, status, read_data, returned);
+  if (returned) fail("a frame came back during the ring reset");
+  ring_rst_n = 1'b1;
+  ring_frame(NODE_TOP, OP_WRITE, TOP_X0_DX, 32'h777, status, read_data, returned);
+  expect_register(NODE_TOP, TOP_X0_DX, '1, returned && status[0] ? 32'h777 : 32'h0, "first frame after a ring reset");
+  expect_register(NODE_TOP, TOP_X0_DY, '1, 0, "ring reset value");
+  expect_register(NODE_TOP, TOP_KALMAN_EN, 32'h1, 0, "ring reset value");
+
+  // Ring reset in each byte of a frame, the bytes going on through the release
+  for (int offset = 0; offset < 7; offset++) begin
+    bytes = new[21];
+    for (int i = 0; i < 21; i++) bytes[i] = frame_byte(NODE_TOP, OP_WRITE, TOP_KALMAN_EN, 32'h1, i % 7);
+    send_bytes(bytes, offset, 0, status, returned);
+    expect_register(NODE_TOP, TOP_KALMAN_EN, 32'h1, 0, $sformatf("frame cut by a ring reset in byte %0d", offset));
+  end
+
+  // Traffic after all of this, from a fresh core reset
+  write_group(0, GROUP_RESET);
+  enter_segment(0);
+  wait_segment(0, 5000);
+  check_registers(0);
+  expect_register(NODE_TOP, TOP_STATUS, 32'h3, 32'h1, "STATUS after traffic");
+endtask
+
+// Resets
+task automatic wait_beats(int segment, int percent);
+  int target, last, quiet;
+  target = param[segment][PARAM_BEATS] * percent / 100;
+  last = out_beats;
+  quiet = 0;
+  while (out_beats < target) begin
+    @(posedge clk);
+    quiet = out_beats == last ? quiet + 1 : 0;
+    last = out_beats;
+    if (quiet > 20000) begin
+      fail($sformatf("segment %0d stopped after %0d output beats, waiting for %0d", segment, out_beats, target));
+      finish_run();
+    end
+  end
+  repeat (random_below(60)) @(posedge clk);
+  #(random_below(6000) / 1000.0);
+endtask
+
+task automatic skew_sources();
+  for (int c = 0; c < 4; c++) source_hold[c] = cycle + 29 * c + random_below(20);
+endtask
+
+task automatic test_resets();
+  logic [31:0] value, previous;
+  logic [7:0] status;
+  logic [31:0] read_data;
+  bit returned;
+
+  for (int c = 0; c < 4; c++) gap_percent[c] = 5 + 5 * c;
+  map_gap_percent = 10;
+  ready_percent = 90;
+
+  // Core reset alone in mid-traffic; the next segment's registers are
+  // written while the first runs, and the sources end their lines skewed
+  power_up(0);
+  write_group(1, GROUP_RESET);
+  wait_beats(0, 30 + random_below(40));
+  skew_sources();
+  enter_segment(1);
+
+  // Ring reset alone: the core keeps its copy and the records stay right
+  wait_beats(1, 25);
+  ring_rst_n = 1'b0;
+  #160;
+  ring_rst_n = 1'b1;
+  ring_frame(NODE_TOP, OP_WRITE, TOP_X0_DX, 32'h5A5A, status, read_data, returned);
+  expect_register(NODE_TOP, TOP_X0_DX, '1, returned && status[0] ? 32'h5A5A : 32'h0, "first frame after a ring reset");
+  expect_register(NODE_TOP, TOP_X0_DY, '1, 0, "X0_DY after a ring reset");
+
+  // Both resets together: the core takes the default registers
+  wait_beats(1, 70);
+  stop_map();
+  skew_sources();
+  rst_n = 1'b0;
+  ring_rst_n = 1'b0;
+  launch_segment(2, 1);
+  #160;
+  rst_n = 1'b1;
+  ring_rst_n = 1'b1;
+  wait_segment(2, 5000);
+  check_registers(2);
+
+  // A core reset in each cycle of an apply crossing: the start state is
+  // loaded from the copy taken at the release
+  for (int k = 0; k < 10; k++) begin
+    value = 32'h0001_0100 * (k + 1) + run_seed;
+    ring_write(NODE_TOP, TOP_X0_DX, value);
+    frame_with_reset(NODE_TOP, OP_WRITE, TOP_CTRL, 32'h3, 6 + k, 1, status, returned);
+    wait_ready();
+    expect_register(NODE_TOP, TOP_STATE_DX, '1, value,
+                    $sformatf("start state after a core reset %0d cycles after an apply's status byte", k));
+  end
+
+  // A ring reset in each cycle of an apply crossing: the apply lands whole or not at all
+  for (int k = 0; k < 10; k++) begin
+    ring_read(NODE_TOP, TOP_STATE_DX, previous);
+    value = 32'h0200_0000 + 32'(k) + run_seed;
+    ring_write(NODE_TOP, TOP_X0_DX, value);
+    frame_with_reset(NODE_TOP, OP_WRITE, TOP_CTRL, 32'h3, 6 + k, 0, status, returned);
+    ring_read(NODE_TOP, TOP_STATE_DX, read_data);
+    if (read_data != value && read_data != previous) begin
+      fail($sformatf("STATE_DX %h after a ring reset %0d cycles after an apply, expected %h or %h",
+                     read_data, k, value, previous));
+    end
+    expect_register(NODE_TOP, TOP_X0_DX, '1, 0, "X0_DX after a ring reset");
+  end
+
+  // Either reset in each cycle of a posted read crossing; the node must
+  // answer the next read
+  for (int k = 0; k < 16; k++) begin
+    frame_with_reset(NODE_TOP, OP_READ, TOP_STATUS, 32'h0, 6 + k / 2, k % 2 == 0, status, returned);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      ring_frame(NODE_TOP, OP_COLLECT, TOP_STATUS, 32'h0, status, read_data, returned);
+      if (returned && status[1]) break;
+    end
+    wait_ready();
+  end
+
+  // The table is lost with a core reset and stays off until written again
+  write_group(3, GROUP_RESET);
+  enter_segment(3);
+  wait_segment(3, 5000);
+  check_registers(3);
+  write_group(4, GROUP_RESET);
+  enter_segment(4);
+  expect_register(NODE_TOP, TOP_STATUS, 32'h2, 32'h0, "table_valid after a core reset");
+  wait_segment(4, 5000);
+  check_registers(4);
+endtask
+
+task automatic run_test();
+  case (test_name)
+    "workload":     test_workload();
+    "fiducial":     test_fiducial();
+    "stalls":       test_stalls();
+    "edges":        run_segments(5000);
+    "registration": run_segments(5000);
+    "phases":       run_segments(5000);
+    "ring":         test_ring();
+    "resets":       test_resets();
+    default:        run_segments(5000);
+  endcase
+endtask
