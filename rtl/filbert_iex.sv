@@ -59,6 +59,7 @@ module filbert_iex (
   logic [48:0] channel_pixel_data [CHANNELS];
   logic        channel_pixel_valid [CHANNELS];
   logic        channel_pixel_ready [CHANNELS];
+  logic        channel_pixel_ready_seen [CHANNELS];
 
   // Map, transform and positions
   logic        ports_open;
@@ -79,6 +80,8 @@ module filbert_iex (
   logic        pos_update;
   logic [CHANNELS-1:0] pos_ready;
   logic [CHANNELS-1:0] pos_ready_update;
+  logic [CHANNELS-1:0] pos_ready_seen;
+  logic [CHANNELS-1:0] pos_ready_update_seen;
   logic        update_delivered;
 
   // Results
@@ -225,13 +228,13 @@ module filbert_iex (
         .in_ready  (edge_ready[channel]),
         .in_data   (edge_data[channel]),
         .out_valid (channel_pixel_valid[channel]),
-        .out_ready (channel_pixel_ready[channel]),
+        .out_ready (channel_pixel_ready_seen[channel]),
         .out_data  (channel_pixel_data[channel])
       );
     end else begin : g_direct
       assign channel_pixel_valid[channel] = edge_valid[channel];
       assign channel_pixel_data[channel] = edge_data[channel];
-      assign edge_ready[channel] = channel_pixel_ready[channel];
+      assign edge_ready[channel] = channel_pixel_ready_seen[channel];
     end
   end
 
@@ -273,10 +276,32 @@ module filbert_iex (
     .pos_update (pos_update)
   );
 
+  // Partition ready, as seen
+  // A beat crosses into a partition when valid is high and ready was high in
+  // the cycle before, so every sender acts on ready registered once more.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pos_ready_seen <= '0;
+      pos_ready_update_seen <= '0;
+    end else begin
+      pos_ready_seen <= pos_ready;
+      pos_ready_update_seen <= pos_ready_update;
+    end
+  end
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_pixel_ready
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        channel_pixel_ready_seen[channel] <= 1'b0;
+      end else begin
+        channel_pixel_ready_seen[channel] <= channel_pixel_ready[channel];
+      end
+    end
+  end
+
   // Position broadcast
-  // A beat leaves only when all four channels can take it, so pos_valid is
-  // the AND of four partition ready registers and the transform's valid.
-  assign pos_all_ready = pos_update ? (&pos_ready_update) : (&pos_ready);
+  // A beat leaves only when all four channels can take it.
+  assign pos_all_ready = pos_update ? (&pos_ready_update_seen) : (&pos_ready_seen);
   assign pos_send = pos_out_valid && pos_all_ready;
   assign update_delivered = pos_send && pos_update;
 
