@@ -29,6 +29,12 @@ if {[llength $::env(SYNTH_RESETS)]} {
     set_reset_inputs $::env(SYNTH_RESETS)
 }
 
+# Units stay apart only in the count run, with logic still optimized across
+# their borders, so that its cells add up to nearly those of the real run
+if {$::env(SYNTH_BY_UNIT)} {
+    set_keep_hierarchy -all -across
+}
+
 # Sources; a hardened partition stays a black box
 set rtl_options {}
 foreach module $::env(SYNTH_BLACKBOXES) {
@@ -38,7 +44,7 @@ read_rtl -top $top {*}$rtl_options {*}$::env(SYNTH_RTL)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages [file join $out_dir stages]
+synthesize -effort $::env(SYNTH_EFFORT) -goal $::env(SYNTH_GOAL) -stages [file join $out_dir stages]
 
 report_results > [file join $out_dir results.txt]
 report_cell_usage > [file join $out_dir cells.txt]

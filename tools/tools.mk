@@ -4,7 +4,11 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 TOOL_THREADS ?= 8
 
-# synthesize: OUT_DIR, TOP, RTL, SDC, LIBERTY, LEF, BLACKBOXES, RESETS
+# Synthesis effort and goal
+SYNTH_EFFORT ?= high
+SYNTH_GOAL ?= area
+
+# synthesize: OUT_DIR, TOP, RTL, SDC, LIBERTY, LEF, BLACKBOXES, RESETS, BY_UNIT
 # Liberty goes standard cells first, since the first file sets the units.
 define synthesize
 	@mkdir -p $(1)
@@ -12,6 +16,7 @@ define synthesize
 	@SYNTH_OUT=$(1) SYNTH_TOP=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) \
 	SYNTH_LIBS="$(5)" SYNTH_LEFS="$(6)" SYNTH_BLACKBOXES="$(7)" SYNTH_RESETS="$(8)" \
 	SYNTH_DONT_USE=$(LIB)/dont_use.txt SYNTH_THREADS=$(TOOL_THREADS) IEX_MODE=flow \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_GOAL=$(SYNTH_GOAL) SYNTH_BY_UNIT=$(if $(9),1,0) \
 	$(GATESYN) --run-record $(1)/run.json $(ROOT)/tools/synth.tcl > $(1)/synth.log 2>&1 \
 	|| { tail -20 $(1)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(1)/synth.log
@@ -30,9 +35,9 @@ define flow
 	    $(4)
 endef
 
-# export_def: ODB, DEF
+# export_def: ODB, DEF; the netlist goes beside the DEF
 define export_def
-	@IEX_ODB=$(1) IEX_DEF=$(2) $(LAYPNR) -exit $(ROOT)/flow/scripts/export_def.tcl > $(2).log 2>&1 \
+	@IEX_ODB=$(1) IEX_DEF=$(2) IEX_VERILOG=$(basename $(2)).v $(LAYPNR) -exit $(ROOT)/flow/scripts/export_def.tcl > $(2).log 2>&1 \
 	|| { tail -20 $(2).log; exit 1; }
 endef
 
@@ -49,7 +54,7 @@ endef
 
 # check_floorplan: LEVEL, ODB, NETLIST, CONFIG
 define check_floorplan
-	IEX_LEVEL=$(1) IEX_ODB=$(2) IEX_NETLIST=$(3) IEX_CONFIG=$(4) \
+	IEX_LEVEL=$(1) IEX_ODB=$(2) IEX_NETLIST=$(3) IEX_CONFIG=$(4) IEX_PENDING=$(ROOT)/signoff/pending \
 	$(LAYPNR) -exit $(ROOT)/scripts/check_floorplan.tcl
 endef
 
@@ -59,4 +64,10 @@ define stage_report
 	IEX_STAGE=$(6) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYPNR) -exit $(ROOT)/flow/scripts/stage_report.tcl > $(7) 2>&1 || { tail -20 $(7); exit 1; }
 	@grep "^figures:" $(7)
+endef
+
+# equivalence: WORK_DIR, TOP, NETLIST, STAGES, BLACKBOXES, LIBERTY
+define equivalence
+	@echo "equivalence: $(2)"
+	@EQUIV_THREADS=$(TOOL_THREADS) bash $(ROOT)/tools/equiv.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" $(RTL_FILES)
 endef
