@@ -57,14 +57,15 @@ CHANNEL_TREE_BUILT := $(if $(filter 3_%,$(CHANNEL_VIEW_STAGE)),0,1)
 
 # Layout scripts: each level's own, and those that both share
 FLOW_SCRIPTS := $(sort $(wildcard $(ROOT)/flow/scripts/*.tcl))
-SHARED_SCRIPTS := $(filter-out %/abstract.tcl %/export_def.tcl %/stage_report.tcl,\
+SHARED_SCRIPTS := $(filter-out %/abstract.tcl %/export_def.tcl %/stage_report.tcl %/picture.tcl,\
     $(filter-out $(ROOT)/flow/scripts/channel_% $(ROOT)/flow/scripts/top_%,$(FLOW_SCRIPTS)))
 CHANNEL_SCRIPTS := $(filter $(ROOT)/flow/scripts/channel_%,$(FLOW_SCRIPTS)) $(SHARED_SCRIPTS)
 TOP_SCRIPTS := $(filter $(ROOT)/flow/scripts/top_%,$(FLOW_SCRIPTS)) $(SHARED_SCRIPTS)
 
 .PHONY: all lib synth-channel place-channel cts-channel route-channel abstract-channel \
         synth-top place-top cts-top route-top check-cells check-cells-cases \
-        check-floorplan check-floorplan-cases clean
+        check-floorplan check-floorplan-cases unit-counts equiv equiv-channel equiv-top early \
+        pictures ci-flow clean
 
 all: place-top
 
@@ -192,8 +193,33 @@ $(STAMPS)/route-top.sum: $(TOP_RESULTS)/4_cts.odb flow/filbert_iex/config.mk $(T
 $(TOP_RESULTS)/5_route.odb: $(STAMPS)/route-top.sum
 	$(call flow,$(TOP_DIR),flow/filbert_iex/config.mk,$(TOP_NETLIST),do-route)
 
+# Cells and flip-flops by unit
+# A second synthesis keeps each module apart, with logic still optimized
+# across the borders, so that its cells can be counted by instance.
+CHANNEL_UNITS := u_pixel_in u_line_buffer u_position_queue gen_lane[0] gen_lane[1] gen_lane[2] \
+    u_fiducial_centroid u_ring_node
+TOP_UNITS := u_transform u_kalman u_fiducial_scheduler u_merger u_cmap_fifo u_ring_node
+
+unit-counts: $(CHANNEL_DIR)/units/units.txt $(TOP_DIR)/units/units.txt
+	@cat $^
+
+$(CHANNEL_DIR)/units/units.txt: $(STAMPS)/synth-channel.sum scripts/unit_counts.py
+	$(call synthesize,$(@D),iex_channel,$(RTL_FILES),$(ROOT)/constraints/iex_channel.sdc,\
+	    $(call corner_libs,slow,$(CHANNEL_MACROS)),\
+	    $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(CHANNEL_MACROS)),,rst_n ring_rst_n,by_unit)
+	$(PYTHON) scripts/unit_counts.py $(@D)/synth.v --top iex_channel --optional 'gen_lane[2]' \
+	    --units $(foreach unit,$(CHANNEL_UNITS),'$(unit)') > $@
+
+$(TOP_DIR)/units/units.txt: $(STAMPS)/synth-top.sum scripts/unit_counts.py
+	$(call synthesize,$(@D),filbert_iex,$(RTL_FILES),$(ROOT)/constraints/filbert_iex.sdc,\
+	    $(call corner_libs,slow,$(TOP_MACROS)) $(CHANNEL_VIEWS)/iex_channel_slow.lib,\
+	    $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(CHANNEL_VIEWS)/iex_channel.lef,\
+	    iex_channel,rst_n ring_rst_n,by_unit)
+	$(PYTHON) scripts/unit_counts.py $(@D)/synth.v --top filbert_iex --units $(TOP_UNITS) > $@
+
 # Disallowed instances in every netlist and layout built so far
-CELL_CHECK_INPUTS := $(CHANNEL_NETLIST) $(CHANNEL_DIR)/place.def $(TOP_NETLIST) $(TOP_DIR)/place.def
+CELL_CHECK_INPUTS := $(CHANNEL_NETLIST) $(CHANNEL_DIR)/place.def $(CHANNEL_DIR)/place.v \
+    $(TOP_NETLIST) $(TOP_DIR)/place.def $(TOP_DIR)/place.v
 
 check-cells: $(LIB)/approved.txt $(CELL_CHECK_INPUTS)
 	$(PYTHON) scripts/check_cells.py --approved $(LIB)/approved.txt $(CELL_CHECK_INPUTS) \
@@ -227,6 +253,55 @@ check-floorplan-cases: $(CHANNEL_RESULTS)/3_place.odb
 	    > $(OUT)/cases/check_floorplan.log 2>&1; then \
 	    echo "check_floorplan passed a utilization setting of 70%"; exit 1; \
 	else grep FAIL $(OUT)/cases/check_floorplan.log; echo "check_floorplan failed on the changed copy, as it must"; fi
+
+# Equivalence of the last netlist of the flow with the RTL, the partition
+# as a black box at the top
+equiv: equiv-channel equiv-top
+
+equiv-channel: $(CHANNEL_DIR)/place.def
+	$(call equivalence,$(CHANNEL_DIR)/equiv,iex_channel,$(CHANNEL_DIR)/place.v,$(CHANNEL_DIR)/synth/stages,,\
+	    $(CHANNEL_LIBS_slow))
+
+equiv-top: $(TOP_DIR)/place.def
+	$(call equivalence,$(TOP_DIR)/equiv,filbert_iex,$(TOP_DIR)/place.v,$(TOP_DIR)/synth/stages,iex_channel,\
+	    $(call corner_libs,slow,$(TOP_MACROS)))
+
+# Early sign-off of both placed levels
+early: $(CHANNEL_DIR)/place.def $(TOP_DIR)/place.def
+	signoff run signoff/iex_channel.toml --early $(CHANNEL_DIR)/place.def -D build=$(BUILD)
+	signoff run signoff/filbert_iex.toml --early $(TOP_DIR)/place.def -D build=$(BUILD)
+
+# Layout pictures of the placed levels, kept in runs/
+PICTURE_RESOLUTION_channel := 3.4
+PICTURE_RESOLUTION_top := 4.0
+
+pictures: runs/iex_channel_place.png runs/filbert_iex_place.png
+
+runs/iex_channel_place.png: $(CHANNEL_DIR)/place.def flow/scripts/picture.tcl
+	$(call picture,$<,$(call macro_lefs,$(CHANNEL_MACROS)),$(PICTURE_RESOLUTION_channel),$@)
+
+runs/filbert_iex_place.png: $(TOP_DIR)/place.def flow/scripts/picture.tcl
+	$(call picture,$<,$(call macro_lefs,$(TOP_MACROS)) $(CHANNEL_VIEWS)/iex_channel.lef,$(PICTURE_RESOLUTION_top),$@)
+
+# picture: DEF, MACRO_LEFS, UM_PER_PIXEL, PNG
+define picture
+	QT_QPA_PLATFORM=offscreen IEX_TECH_LEF=$(TECH_LEF) IEX_CELL_LEF=$(CELL_LEF) IEX_MACRO_LEFS="$(2)" \
+	IEX_DEF=$(1) IEX_RESOLUTION=$(3) IEX_PICTURE=$(4) openroad -exit -no_init $(ROOT)/flow/scripts/picture.tcl \
+	    > $(OUT)/$(notdir $(4)).log 2>&1 || { tail -20 $(OUT)/$(notdir $(4)).log; exit 1; }
+endef
+
+# Continuous integration: both levels from a clean build to placement, their
+# checks, early sign-off and equivalence, each step timed
+CI_STEPS := lib place-channel abstract-channel place-top check-cells check-floorplan early equiv
+
+ci-flow:
+	rm -rf $(OUT)/lib $(OUT)/stamps $(OUT)/cases $(CHANNEL_DIR) $(TOP_DIR)
+	@mkdir -p $(OUT)
+	@start=$$(date +%s); for step in $(CI_STEPS); do \
+	    begin=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step || { echo "ci-flow: $$step failed"; exit 1; }; \
+	    echo "ci-flow: $$step took $$(( $$(date +%s) - begin )) s"; \
+	done; echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"
 
 clean:
 	rm -rf $(OUT)/lib $(OUT)/stamps $(OUT)/cases $(CHANNEL_DIR) $(TOP_DIR)

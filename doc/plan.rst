@@ -649,7 +649,10 @@ Floorplan check
 
 ``make check-floorplan`` holds each placed level and its ``config.mk`` to the
 targets below, and ``make check-floorplan-cases`` shows that it fails on a
-copy of the partition's settings at 70%.
+copy of the partition's settings at 70%. A known miss is listed in
+``signoff/pending`` as ``floorplan_ITEM`` with its figure and reason, for
+example ``floorplan_die_area``. The check then prints it as listed and still
+passes, while any miss that is not listed fails it.
 
 .. list-table::
    :header-rows: 1

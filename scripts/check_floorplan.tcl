@@ -24,14 +24,33 @@ set die_area_limit 7.0
 set max_layer [dict get {channel Metal5 top TopMetal1} $level]
 set supply_layer [dict get {channel TopMetal1 top TopMetal2} $level]
 
-set failures 0
+# Listed misses
+# A row "floorplan_ITEM reason" in the pending file lets ITEM fail without
+# failing the check, until the outline is fixed.
+set pending_file [expr {[info exists ::env(IEX_PENDING)] ? $::env(IEX_PENDING) : "signoff/pending"}]
+set listed {}
+if {[file exists $pending_file]} {
+    set channel [open $pending_file r]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^floorplan_([a-z_]+)\s+\S} $line -> item]} {
+            lappend listed $item
+        }
+    }
+    close $channel
+}
+
+set failures {}
+set listed_failures {}
 proc verdict {ok name detail} {
-    global failures
+    global failures listed_failures listed
     if {$ok} {
         puts "PASS $name: $detail"
+    } elseif {$name in $listed} {
+        puts "FAIL $name: $detail (listed in pending)"
+        lappend listed_failures $name
     } else {
         puts "FAIL $name: $detail"
-        incr failures
+        lappend failures $name
     }
 }
 
@@ -275,9 +294,13 @@ if {$level eq "channel"} {
         "$fifo FIFO banks, upper row R0 and lower row MX, table R0[expr {[llength $wrong] ? ": $wrong" : ""}]"
 }
 
-if {$failures} {
-    puts "check_floorplan: $level FAIL, $failures failed"
+if {[llength $failures]} {
+    puts "check_floorplan: $level FAIL, not listed: [join $failures {, }]"
     exit 1
+}
+if {[llength $listed_failures]} {
+    puts "check_floorplan: $level PASS with listed misses: [join $listed_failures {, }]"
+    exit 0
 }
 puts "check_floorplan: $level PASS"
 exit 0

@@ -52,6 +52,7 @@ export PRE_IO_PLACEMENT_TCL = $(IEX_ROOT)/flow/scripts/top_pins.tcl
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 export PLACE_DENSITY = 0.62
+export POST_RESIZE_TCL = $(IEX_ROOT)/flow/scripts/place_repair.tcl
 
 # Clock tree
 # Liberty's fanout limit of 8 binds the clock nets too. Without a bound the

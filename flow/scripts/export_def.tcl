@@ -1,4 +1,4 @@
-# DEF of a saved stage, for the checks that read no database
+# DEF and netlist of a saved stage, for the checks that read no database
 
 read_db $::env(IEX_ODB)
 
@@ -12,3 +12,4 @@ foreach blockage [$block getBlockages] {
 }
 
 write_def $::env(IEX_DEF)
+write_verilog $::env(IEX_VERILOG)

@@ -1,0 +1,11 @@
+run,level,netlist,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,record
+place-unrepaired,iex_channel,RTL fc812ba,3_place,-1.172,-29.13,-0.674,,,561664,placement-repair.rst
+place-unrepaired,filbert_iex,RTL fc812ba,3_place,-0.479,-13.60,-0.775,,,689055,placement-repair.rst
+place-repaired,iex_channel,RTL fc812ba,3_place,-0.008,-0.01,-0.673,,,557356,placement-repair.rst
+place-repaired,filbert_iex,RTL fc812ba,3_place,0.111,0.00,-0.760,,,685515,placement-repair.rst
+synth-area,iex_channel,RTL fc812ba,3_place,0.017,0.00,-0.717,,,557409,synthesis-settings.rst
+synth-area,filbert_iex,RTL fc812ba,3_place,0.199,0.00,-0.767,,,682742,synthesis-settings.rst
+synth-high,iex_channel,RTL fc812ba,3_place,-0.026,-0.03,-0.598,,,555513,synthesis-settings.rst
+synth-high,filbert_iex,RTL fc812ba,3_place,0.272,0.00,-0.772,,,686048,synthesis-settings.rst
+synth-high-area,iex_channel,RTL fc812ba,3_place,0.014,0.00,-0.696,,,552191,synthesis-settings.rst
+synth-high-area,filbert_iex,RTL fc812ba,3_place,0.135,0.00,-0.761,,,682686,synthesis-settings.rst
