@@ -305,3 +305,6 @@ ci-flow:
 
 clean:
 	rm -rf $(OUT)/lib $(OUT)/stamps $(OUT)/cases $(CHANNEL_DIR) $(TOP_DIR)
+
+# Sign-off runs and the test command
+include signoff/signoff.mk

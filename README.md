@@ -1,0 +1,76 @@
+# Filbert-IEX
+
+Filbert-IEX is the cluster intensity extractor of a four-color sequencing
+image processor. It takes four camera pixel streams and a cluster map, tracks
+the scan's registration (x and y offset, yaw, scale) with a Kalman filter fed
+by fiducial beads, transforms every nominal cluster position to 1/16 pixel,
+and puts out one record per cluster with a 4x4-interpolated intensity for each
+color. It is built in IHP SG13G2 at 155 MHz on the product's approved cell
+list, as one channel partition (`iex_channel`) hardened once and placed four
+times under the top level (`filbert_iex`).
+
+![Top level after placement](runs/filbert_iex_place.png)
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
+are in [doc/interface.rst](doc/interface.rst), and the review record is
+[doc/design_review.rst](doc/design_review.rst).
+
+## Targets and results
+
+Figures come from commit 7e37b79 (RTL) and the runs named in the last
+column; runs/ holds their records. Nothing is signed off yet.
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 6.45 ns | placed WNS +0.014 ns (partition), +0.135 ns (top); no clock tree or routing yet | `runs/placement-repair.rst` |
+| throughput, sustained workload | 2,000 records per 1,000 cycles | 2,000 | bench `+test=workload` |
+| end to end, last pixel of a line to its last record | 320 cycles | 270 | bench `+test=workload` |
+| fiducial loop | 160 cycles | 122 | bench `+test=fiducial` |
+| planned size | about 132,000 cells | 209,476 cells (4 x 41,822 + 42,188) | `runs/first-synthesis.rst` |
+| die | within 7.0 mm2, about 1.2:1, 62% start | 8.18 mm2, 3074.88 x 2661.12 um, 1.155:1 | `runs/synthesis-settings.rst` |
+| instances outside the approved list | none | none in any netlist or placed DEF | `make check-cells` |
+| static IR drop (2.0% partition, 1.0% top) | | not run | |
+| hold, hold buffers under 2% of cell area | | not run (no clock tree yet) | |
+| DRC, LVS, antennas | | not run (not routed) | |
+
+## What is closed and what is open
+
+Closed: the specification, the reference model and the self-checking
+testbench; RTL of every unit at full size; constraints for the func and shift
+modes at both levels; the approved cell list and its check; floorplan, macro,
+pin and power-grid scripts; placement of both levels with setup met; early
+sign-off (`SIGNOFF PARTIAL`) and equivalence of both placed netlists with
+the RTL.
+
+Open:
+
+- The design is over its planned size and die area: 209,476 cells against
+  about 132,000, and 8.18 mm2 against 7.0 mm2 (listed in `signoff/pending`).
+  `LANES` stays at 2, since one lane cannot reach the throughput goal of
+  2,000 records per 1,000 cycles, although one lane would bring the total
+  nearest 132,000. The lanes, the centroid unit and the fiducial scheduler
+  are the largest units; area work on them is next.
+- Clock trees, the SRAM clock advance, routing, GDS, scan insertion, power
+  and IR drop, and the whole sign-off run are not done yet.
+- Bench run `+test=resets +seed=2` fails while the RTL fault it shows (a ring
+  reset during an apply) is open; see `tb/pending`.
+- Coverage and mutants have not passed yet.
+
+## Building and testing
+
+The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts
+in `$FLOW_HOME`, Verilator, Python 3, and the machine's `signoff` command,
+which is the project's sign-off. The synthesis, place-and-route, simulation
+and equivalence tools, their versions and which runs each step are listed in
+[tools/README.rst](tools/README.rst).
+
+The test command, which continuous integration runs:
+
+    make test
+
+It checks the reference model and that the committed test cases are what it
+generates, runs `signoff run --only lock,design,bench` at both levels, shows
+the cell and floorplan checks failing on their bad inputs, and takes both
+levels from a clean build through placement with their checks, early
+sign-off and equivalence (`make ci-flow`). Other targets: `make sim` (every
+bench run in Verilator), `make place-top`, `make pictures`.
