@@ -297,7 +297,9 @@ stays off until the host has written the table again and set
 
 A ring reset alone returns the ring-domain registers to their defaults and
 drops any frame in flight. The core goes on with the copy it holds until the
-next apply.
+next apply. An apply that was taken just before the ring reset either lands
+whole or not at all, so afterwards the core and the filter's start state hold
+either the old copy or the complete new one, never reset values.
 
 Registers
 ---------

@@ -62,6 +62,8 @@ module iex_channel_ring_node #(
   logic        transfer_copy;
   logic        transfer_read;
 
+  logic        reset_released;
+  logic        restore_defaults;
   logic        core_up_synced;
   logic        want_copy_synced;
   logic        source_request;
@@ -167,16 +169,16 @@ module iex_channel_ring_node #(
   end
 
   // Channel registers
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge ring_clk) begin
+    if (restore_defaults) begin
       start_line_register <= 12'd0;
     end else if (write_start_line) begin
       start_line_register <= frame_data[11:0];
     end
   end
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge ring_clk) begin
+    if (restore_defaults) begin
       background_register <= 12'd0;
     end else if (write_background) begin
       background_register <= frame_data[11:0];
@@ -189,7 +191,6 @@ module iex_channel_ring_node #(
       pending_apply <= 1'b0;
       pending_read <= 1'b0;
       read_done <= 1'b0;
-      read_select <= 2'd0;
     end else begin
       if (source_start) begin
         pending_apply <= 1'b0;
@@ -204,7 +205,6 @@ module iex_channel_ring_node #(
       end
       if (request_in_core) begin
         pending_read <= 1'b1;
-        read_select <= core_select;
       end
       if (take_request) begin
         read_done <= !request_in_core;
@@ -215,6 +215,12 @@ module iex_channel_ring_node #(
       end else if (!core_up_synced && (pending_read || (source_request && transfer_read))) begin
         read_done <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (request_in_core) begin
+      read_select <= core_select;
     end
   end
 
@@ -250,15 +256,25 @@ module iex_channel_ring_node #(
   end
 
   // Transfer contents
-  // A ring reset clears these at once, so the core, which still sees the
-  // request for two cycles, loads nothing from registers that are resetting.
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      transfer_copy <= 1'b0;
-      transfer_read <= 1'b0;
-    end else if (source_start) begin
+  always_ff @(posedge ring_clk) begin
+    if (source_start) begin
       transfer_copy <= start_copy;
       transfer_read <= pending_read;
+    end
+  end
+
+  // Register defaults after a ring reset
+  // Nothing that the core reads from this domain has an asynchronous ring
+  // reset, because the core can still act on a dropped request for two clk
+  // cycles. Those registers hold through the reset and take their defaults
+  // two ring_clk edges after the release, when the core side has closed.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      reset_released <= 1'b0;
+      restore_defaults <= 1'b0;
+    end else begin
+      reset_released <= 1'b1;
+      restore_defaults <= !reset_released;
     end
   end
 
@@ -342,12 +358,10 @@ module iex_channel_ring_node #(
     .gated_clk   (hold_gclk)
   );
 
-  always_ff @(posedge hold_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_hold <= 16'd0;
-    end else begin
-      core_hold <= status_value;
-    end
+  // No reset here, because the ring side can take this value up to two
+  // ring_clk cycles after a core reset has dropped the acknowledge.
+  always_ff @(posedge hold_gclk) begin
+    core_hold <= status_value;
   end
 
 endmodule

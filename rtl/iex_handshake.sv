@@ -1,6 +1,8 @@
 // Four-phase request and acknowledge between two clock domains. The source
 // holds its data stable while request is high, and the target samples it
-// while target_request is high and answers once it is done.
+// while target_request is high and answers once it is done. Either side's
+// reset drops its bit at once, but the other side still sees it for two of
+// its own cycles, so held data must not be reset asynchronously with it.
 module iex_handshake (
   input  logic source_clk,
   input  logic source_rst_n,

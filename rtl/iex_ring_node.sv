@@ -1,7 +1,8 @@
 // Top ring node (node 0) and the ring's exit register. The registers live on
 // ring_clk. The core keeps its own copy of what it uses all the time (Q, R,
 // KALMAN_EN, FID_COUNT, MIN_M0), taken under a handshake after every core
-// reset and at every apply. Table writes and CTRL actions wait in a staging
+// reset and at every apply, and the filter loads X0, P0 and REF0 straight
+// from the registers. Table writes and CTRL actions wait in a staging
 // register and cross under the same handshake, and read-only status is
 // sampled in the core when a read request arrives.
 module iex_ring_node #(
@@ -105,6 +106,8 @@ module iex_ring_node #(
   logic        transfer_command;
   logic        transfer_read;
 
+  logic        reset_released;
+  logic        restore_defaults;
   logic        core_up_synced;
   logic        want_copy_synced;
   logic        source_request;
@@ -254,15 +257,15 @@ module iex_ring_node #(
 
     iex_clock_gate u_word_gate (
       .clk         (ring_clk),
-      .enable      (word_load),
+      .enable      (word_load || restore_defaults),
       .test_enable (scan_en),
       .gated_clk   (word_gclk)
     );
 
     logic [31:0] value;
 
-    always_ff @(posedge word_gclk or negedge ring_rst_n) begin
-      if (!ring_rst_n) begin
+    always_ff @(posedge word_gclk) begin
+      if (restore_defaults) begin
         value <= RESET_VALUE;
       end else begin
         value <= frame_data;
@@ -273,13 +276,12 @@ module iex_ring_node #(
   end
 
   // Narrow registers
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge ring_clk) begin
+    if (restore_defaults) begin
       kalman_enable_register <= 1'b0;
       ref0_register <= 12'd0;
       fid_count_register <= 9'd0;
       min_m0_register <= 18'h40;
-      table_address <= 8'd0;
     end else begin
       if (write_copied && (frame_address == ADDRESS_KALMAN_EN)) begin
         kalman_enable_register <= frame_data[0];
@@ -293,6 +295,14 @@ module iex_ring_node #(
       if (write_copied && (frame_address == ADDRESS_MIN_M0)) begin
         min_m0_register <= frame_data[17:0];
       end
+    end
+  end
+
+  // Table address
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      table_address <= 8'd0;
+    end else begin
       if (write_table_address) begin
         table_address <= frame_data[7:0];
       end else if (write_crossing && (frame_address == ADDRESS_TABLE_DATA)) begin
@@ -305,31 +315,32 @@ module iex_ring_node #(
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       pending_command <= 1'b0;
-      command_apply <= 1'b0;
-      command_load <= 1'b0;
-      command_set <= 1'b0;
-      command_clear <= 1'b0;
-      command_table <= 1'b0;
     end else begin
       if (source_start || !core_up_synced) begin
         pending_command <= 1'b0;
       end
       if (write_crossing && (frame_address == ADDRESS_CTRL)) begin
         pending_command <= |frame_data[3:0];
-        command_apply <= frame_data[0];
-        command_load <= frame_data[1];
-        command_set <= frame_data[2];
-        command_clear <= frame_data[3];
-        command_table <= 1'b0;
       end
       if (write_crossing && (frame_address == ADDRESS_TABLE_DATA)) begin
         pending_command <= 1'b1;
-        command_apply <= 1'b0;
-        command_load <= 1'b0;
-        command_set <= 1'b0;
-        command_clear <= 1'b0;
-        command_table <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (write_crossing && (frame_address == ADDRESS_CTRL)) begin
+      command_apply <= frame_data[0];
+      command_load <= frame_data[1];
+      command_set <= frame_data[2];
+      command_clear <= frame_data[3];
+      command_table <= 1'b0;
+    end else if (write_crossing && (frame_address == ADDRESS_TABLE_DATA)) begin
+      command_apply <= 1'b0;
+      command_load <= 1'b0;
+      command_set <= 1'b0;
+      command_clear <= 1'b0;
+      command_table <= 1'b1;
     end
   end
 
@@ -351,7 +362,6 @@ module iex_ring_node #(
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       pending_read <= 1'b0;
-      read_select <= 4'd0;
       read_done <= 1'b0;
     end else begin
       if (source_start || !core_up_synced) begin
@@ -359,7 +369,6 @@ module iex_ring_node #(
       end
       if (request_in_core) begin
         pending_read <= 1'b1;
-        read_select <= core_select;
       end
       if (take_request) begin
         read_done <= !request_in_core;
@@ -368,6 +377,12 @@ module iex_ring_node #(
       end else if ((source_done && transfer_read) || read_lost) begin
         read_done <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (request_in_core) begin
+      read_select <= core_select;
     end
   end
 
@@ -403,17 +418,26 @@ module iex_ring_node #(
   end
 
   // Transfer contents
-  // A ring reset clears these at once, so the core, which still sees the
-  // request for two cycles, takes nothing from registers that are resetting.
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      transfer_copy <= 1'b0;
-      transfer_command <= 1'b0;
-      transfer_read <= 1'b0;
-    end else if (source_start) begin
+  always_ff @(posedge ring_clk) begin
+    if (source_start) begin
       transfer_copy <= start_copy;
       transfer_command <= pending_command;
       transfer_read <= pending_read;
+    end
+  end
+
+  // Register defaults after a ring reset
+  // Nothing that the core reads from this domain has an asynchronous ring
+  // reset, because the core can still act on a dropped request for three clk
+  // cycles. Those registers hold through the reset and take their defaults
+  // two ring_clk edges after the release, when the core side has closed.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      reset_released <= 1'b0;
+      restore_defaults <= 1'b0;
+    end else begin
+      reset_released <= 1'b1;
+      restore_defaults <= !reset_released;
     end
   end
 
@@ -483,8 +507,8 @@ module iex_ring_node #(
   assign table_write_data = stage_data;
 
   // The start state goes to the filter straight from the ring registers. The
-  // ring side blocks writes to them until it has seen the acknowledge, which
-  // keeps them stable for at least one ring_clk cycle after kalman_load.
+  // ring side blocks writes to them until it has seen the acknowledge, and a
+  // ring reset leaves them alone, so they are stable when the filter loads.
   for (genvar index = 0; index < 4; index++) begin : g_start
     assign kalman_x0[32*index +: 32] = word_register[index];
     assign kalman_p0[32*index +: 32] = word_register[WORD_P0 + index];
@@ -538,12 +562,10 @@ module iex_ring_node #(
     .gated_clk   (hold_gclk)
   );
 
-  always_ff @(posedge hold_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_hold <= 32'd0;
-    end else begin
-      core_hold <= status_value;
-    end
+  // No reset here, because the ring side can take this value up to two
+  // ring_clk cycles after a core reset has dropped the acknowledge.
+  always_ff @(posedge hold_gclk) begin
+    core_hold <= status_value;
   end
 
 endmodule
