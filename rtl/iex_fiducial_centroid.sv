@@ -1,10 +1,9 @@
 // Eight fiducial window slots that sum background-subtracted moments over the
-// pixel beats. A beat can overlap an 8-column window in eight ways (its first,
-// middle or last word at each column alignment), so the sums for all eight
-// are formed once per beat and every open slot adds the one that matches its
-// alignment. Mx is kept against the window's first 4-pixel word and corrected
-// on the way out. A slot closes on its last pixel, and closed slots leave one
-// per cycle, oldest first and then in slot order.
+// pixel beats. A beat can overlap an 8-column window in eight ways, so the sums
+// for all eight are formed once per beat and every open slot adds the one that
+// matches its alignment. My is not weighted per beat: a slot adds its M0 at
+// every line change inside the window, and My is 7 M0 less that sum on the way
+// out. Closed slots leave one per cycle, oldest first and then in slot order.
 module iex_fiducial_centroid #(
   parameter int INPUT_DELAY = 2
 ) (
@@ -55,6 +54,8 @@ module iex_fiducial_centroid #(
   logic [12:0] sum_to_1;
   logic [13:0] sum_to_2;
   logic [13:0] sum_to_3;
+  logic        line_ended;
+  logic        line_change;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -63,6 +64,18 @@ module iex_fiducial_centroid #(
       held_valid <= beat_valid;
     end
   end
+
+  // The line index moves only after beat 255 has passed, and always by one,
+  // so the beat after it is the first of the next line.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_ended <= 1'b0;
+    end else if (held_valid) begin
+      line_ended <= held_index == 8'd255;
+    end
+  end
+
+  assign line_change = held_valid && line_ended;
 
   iex_clock_gate u_beat_cg (
     .clk         (clk),
@@ -121,9 +134,9 @@ module iex_fiducial_centroid #(
   logic        slot_pending [SLOTS];
   logic [2:0]  slot_wait [SLOTS];
   logic [1:0]  slot_start [SLOTS];
-  logic [17:0] slot_m0 [SLOTS];
+  logic [19:0] slot_m0 [SLOTS];
   logic [20:0] slot_mx [SLOTS];
-  logic [19:0] slot_my [SLOTS];
+  logic [19:0] slot_rows [SLOTS];
   logic        send [SLOTS];
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
@@ -134,9 +147,9 @@ module iex_fiducial_centroid #(
     logic [2:0]  waited;
     logic [9:0]  x;
     logic [11:0] y;
-    logic [17:0] m0;
+    logic [19:0] m0;
     logic [20:0] mx;
-    logic [19:0] my;
+    logic [19:0] rows;
 
     assign command = cmd_valid && cmd_slot == 3'(s);
 
@@ -175,15 +188,15 @@ module iex_fiducial_centroid #(
     assign last = hit && row == 3'd7 && (overlap == 3'd4 ? start_pixel == 2'd0 : overlap[2]);
 
     // Increments
+    // M0 is kept in 20 bits, as wide as My, so that 7 M0 - rows wraps
+    // exactly like a per-beat My would if repeated lines overflow it.
     logic [13:0] sum;
     logic [16:0] moment;
-    logic [19:0] row_moment;
+    logic        next_row;
 
     assign sum = overlap_sum[overlap];
     assign moment = overlap_moment[overlap];
-    assign row_moment = (row[0] ? 20'(sum) : 20'd0)
-                      + (row[1] ? 20'(sum) << 1 : 20'd0)
-                      + (row[2] ? 20'(sum) << 2 : 20'd0);
+    assign next_row = line_change && open && in_lines && row != 3'd0;
 
     // Window origin
     logic origin_gclk;
@@ -210,7 +223,7 @@ module iex_fiducial_centroid #(
 
     iex_clock_gate u_moment_cg (
       .clk         (clk),
-      .enable      (command || hit),
+      .enable      (command || hit || next_row),
       .test_enable (scan_en),
       .gated_clk   (moment_gclk)
     );
@@ -219,15 +232,19 @@ module iex_fiducial_centroid #(
       if (!rst_n) begin
         m0 <= '0;
         mx <= '0;
-        my <= '0;
+        rows <= '0;
       end else if (command) begin
         m0 <= '0;
         mx <= '0;
-        my <= '0;
+        rows <= '0;
       end else begin
-        m0 <= m0 + 18'(sum);
-        mx <= mx + 21'(moment);
-        my <= my + row_moment;
+        if (hit) begin
+          m0 <= m0 + 20'(sum);
+          mx <= mx + 21'(moment);
+        end
+        if (next_row) begin
+          rows <= rows + m0;
+        end
       end
     end
 
@@ -258,7 +275,7 @@ module iex_fiducial_centroid #(
     assign slot_start[s] = start_pixel;
     assign slot_m0[s] = m0;
     assign slot_mx[s] = mx;
-    assign slot_my[s] = my;
+    assign slot_rows[s] = rows;
 
   end
 
@@ -279,9 +296,10 @@ module iex_fiducial_centroid #(
   end
 
   // Result
-  logic [17:0] send_m0;
+  // Mx is kept against the window's first 4-pixel word and corrected here.
+  logic [19:0] send_m0;
   logic [20:0] send_mx;
-  logic [19:0] send_my;
+  logic [19:0] send_rows;
   logic [1:0]  send_start;
   logic [2:0]  send_wait;
 
@@ -290,7 +308,7 @@ module iex_fiducial_centroid #(
     res_slot = '0;
     send_m0 = '0;
     send_mx = '0;
-    send_my = '0;
+    send_rows = '0;
     send_start = '0;
     send_wait = '0;
     for (int s = 0; s < SLOTS; s++) begin
@@ -299,18 +317,18 @@ module iex_fiducial_centroid #(
         res_slot = res_slot | 3'(s);
         send_m0 = send_m0 | slot_m0[s];
         send_mx = send_mx | slot_mx[s];
-        send_my = send_my | slot_my[s];
+        send_rows = send_rows | slot_rows[s];
         send_start = send_start | slot_start[s];
         send_wait = send_wait | slot_wait[s];
       end
     end
   end
 
-  assign res_m0 = send_m0;
+  assign res_m0 = send_m0[17:0];
   assign res_mx = send_mx
-                - (send_start[0] ? 21'(send_m0) : 21'd0)
-                - (send_start[1] ? 21'(send_m0) << 1 : 21'd0);
-  assign res_my = {1'b0, send_my};
+                - (send_start[0] ? 21'(send_m0[17:0]) : 21'd0)
+                - (send_start[1] ? 21'(send_m0[17:0]) << 1 : 21'd0);
+  assign res_my = {1'b0, {send_m0[16:0], 3'd0} - send_m0 - send_rows};
   assign res_age = 8'(INPUT_DELAY + 2) + 8'(send_wait);
 
 endmodule

@@ -525,11 +525,7 @@ module iex_fiducial_scheduler (
   logic [19:0] lane_m0 [4];
   logic [22:0] lane_mx [4];
   logic [22:0] lane_my [4];
-  logic [19:0] lane_sum_m0 [4];
-  logic [22:0] lane_sum_mx [4];
-  logic [22:0] lane_sum_my [4];
-  logic [11:0] lane_start [4];
-  logic        lane_earlier [4];
+  logic [11:0] lane_time [4];
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -560,24 +556,21 @@ module iex_fiducial_scheduler (
       lane_my[2+j] = 23'(entry[2+j].my);
     end
 
-    // a first result starts the sums and the start time afresh
     for (int k = 0; k < 4; k++) begin
-      automatic logic first = slot_mask[lane_slot[k]] == 4'd0;
-      automatic logic [11:0] pin_time = now - 12'd1 - 12'(lane_age[k]);
-      lane_sum_m0[k] = (first ? 20'd0 : slot_m0[lane_slot[k]]) + lane_m0[k];
-      lane_sum_mx[k] = (first ? 23'd0 : slot_mx[lane_slot[k]]) + lane_mx[k];
-      lane_sum_my[k] = (first ? 23'd0 : slot_my[lane_slot[k]]) + lane_my[k];
-      lane_start[k] = pin_time;
-      lane_earlier[k] = first || 12'(pin_time - slot_start[lane_slot[k]]) >= 12'd2048;
+      lane_time[k] = now - 12'd1 - 12'(lane_age[k]);
     end
   end
 
   // Slot hits and completion
+  // The lanes always name different slots, so each slot picks up at most one
+  // lane and adds it with its own adders.
   logic [SLOTS-1:0] slot_hit;
-  logic [SLOTS-1:0] slot_take_start;
   logic [SLOTS-1:0] completing;
-  logic [3:0]       hit_lane [SLOTS];
   logic [3:0]       new_mask [SLOTS];
+  logic [19:0]      hit_m0 [SLOTS];
+  logic [22:0]      hit_mx [SLOTS];
+  logic [22:0]      hit_my [SLOTS];
+  logic [11:0]      hit_time [SLOTS];
   logic [2:0]       completion_rank [SLOTS];
   logic [2:0]       completion_count;
   logic [2:0]       next_order;
@@ -586,15 +579,19 @@ module iex_fiducial_scheduler (
     completion_count = '0;
     for (int s = 0; s < SLOTS; s++) begin
       slot_hit[s] = 1'b0;
-      slot_take_start[s] = 1'b0;
-      hit_lane[s] = '0;
       new_mask[s] = slot_mask[s];
+      hit_m0[s] = '0;
+      hit_mx[s] = '0;
+      hit_my[s] = '0;
+      hit_time[s] = '0;
       for (int k = 0; k < 4; k++) begin
         if (lane_valid[k] && lane_slot[k] == 3'(s) && slot_busy[s] && !slot_complete[s]) begin
           slot_hit[s] = 1'b1;
-          hit_lane[s][k] = 1'b1;
-          new_mask[s] = slot_mask[s] | lane_channels[k];
-          slot_take_start[s] = lane_earlier[k];
+          new_mask[s] = new_mask[s] | lane_channels[k];
+          hit_m0[s] = hit_m0[s] | lane_m0[k];
+          hit_mx[s] = hit_mx[s] | lane_mx[k];
+          hit_my[s] = hit_my[s] | lane_my[k];
+          hit_time[s] = hit_time[s] | lane_time[k];
         end
       end
       completing[s] = slot_hit[s] && new_mask[s] == 4'hF;
@@ -793,6 +790,8 @@ module iex_fiducial_scheduler (
     logic [9:0]  origin_x;
     logic [11:0] origin_y;
     logic [7:0]  index;
+    logic        first;
+    logic        earlier;
     logic        sum_clock;
     logic        start_clock;
     logic        origin_clock;
@@ -841,6 +840,10 @@ module iex_fiducial_scheduler (
       end
     end
 
+    // a first result starts the sums and the start time afresh
+    assign first = mask == 4'd0;
+    assign earlier = first || 12'(hit_time[s] - start) >= 12'd2048;
+
     iex_clock_gate u_sum_gate (
       .clk         (clk),
       .enable      (slot_hit[s]),
@@ -854,22 +857,15 @@ module iex_fiducial_scheduler (
         mx <= '0;
         my <= '0;
       end else begin
-        m0 <= '0;
-        mx <= '0;
-        my <= '0;
-        for (int k = 0; k < 4; k++) begin
-          if (hit_lane[s][k]) begin
-            m0 <= lane_sum_m0[k];
-            mx <= lane_sum_mx[k];
-            my <= lane_sum_my[k];
-          end
-        end
+        m0 <= (first ? 20'd0 : m0) + hit_m0[s];
+        mx <= (first ? 23'd0 : mx) + hit_mx[s];
+        my <= (first ? 23'd0 : my) + hit_my[s];
       end
     end
 
     iex_clock_gate u_start_gate (
       .clk         (clk),
-      .enable      (slot_hit[s] && slot_take_start[s]),
+      .enable      (slot_hit[s] && earlier),
       .test_enable (scan_en),
       .gated_clk   (start_clock)
     );
@@ -878,12 +874,7 @@ module iex_fiducial_scheduler (
       if (!rst_n) begin
         start <= '0;
       end else begin
-        start <= '0;
-        for (int k = 0; k < 4; k++) begin
-          if (hit_lane[s][k]) begin
-            start <= lane_start[k];
-          end
-        end
+        start <= hit_time[s];
       end
     end
 

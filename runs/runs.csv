@@ -9,3 +9,7 @@ synth-high,iex_channel,RTL fc812ba,3_place,-0.026,-0.03,-0.598,,,555513,synthesi
 synth-high,filbert_iex,RTL fc812ba,3_place,0.272,0.00,-0.772,,,686048,synthesis-settings.rst
 synth-high-area,iex_channel,RTL fc812ba,3_place,0.014,0.00,-0.696,,,552191,synthesis-settings.rst
 synth-high-area,filbert_iex,RTL fc812ba,3_place,0.135,0.00,-0.761,,,682686,synthesis-settings.rst
+area-before,iex_channel,RTL 0c04129,synth,-0.12,,,,,515679,area-reduction.rst
+area-before,filbert_iex,RTL 0c04129,synth,0.007,,,,,638328,area-reduction.rst
+area-after,iex_channel,RTL 0c04129 with area changes,synth,-0.13,,,,,510541,area-reduction.rst
+area-after,filbert_iex,RTL 0c04129 with area changes,synth,0.02,,,,,632959,area-reduction.rst
