@@ -2,7 +2,7 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 
 .PHONY: test bench-signoff cases-check
 
