@@ -75,8 +75,8 @@ Plan review
        (166 against 160 cycles).
      - medium
      - Each position queue keeps one entry for a ``pos_update`` beat.
-     - bench ``+test=fiducial``: full queues and a map that ends short of the
-       strip, ``FIGURE fiducial_loop_cycles``
+     - bench ``+test=fiducial``: full queues and a map that ends at x = 860,
+       ``FIGURE fiducial_loop_cycles`` 122 against 160
    * - R8
      - ``cmap_tlast`` has no place in the FIFO entry.
      - medium
@@ -88,8 +88,9 @@ Plan review
      - high
      - Boundaries registered once, on the partition side; narrow channels;
        flop budgets of about 2,600 a partition and 2,800 at the top.
-     - first synthesis flop counts by unit in runs/; die area at freeze (not
-       in place yet)
+     - first synthesis counts by unit (runs/first-synthesis.rst): 3,371 flops
+       a partition and 6,155 at the top, a die of 8.18 mm2; still open, listed
+       in signoff/pending
    * - R10
      - The spine's west end is overfull with the FIFO centred.
      - medium
@@ -105,7 +106,8 @@ Plan review
      - A two-cycle sweep start costs a bubble every two lines.
      - medium
      - The sweep starts in the cycle after the line's last write.
-     - bench ``+test=workload``: ``FIGURE clusters_per_kcycle``, goal 2,000
+     - bench ``+test=workload``: ``FIGURE clusters_per_kcycle`` 2,000, goal
+       2,000
    * - R13
      - The locked limits were looser than the requirements.
      - medium
@@ -132,14 +134,16 @@ Second review
      - A map line whose sweep has passed is served by the current sweep,
        with the outer-interval phases; clusters outside its rows get
        ``0xFFFF``.
-     - bench ``+test=edges``: two map lines on one sweep with a falling dy
+     - bench ``+test=registration``: a load that lowers dy so that two map
+       lines select one sweep
    * - S2
      - A coefficient change inside a map line puts the next cluster behind
        the sweep.
      - high
      - The sweep moves its address back, refills the history and serves the
        cluster; banks are freed after the map line's last cluster.
-     - bench ``+test=edges``: update inside a map line
+     - bench ``+test=registration``: a load in the middle of a map line
+       that moves x 8 pixels left
    * - S3
      - Advancing the reference line without moving the offsets changes the
        registration.
@@ -147,8 +151,9 @@ Second review
      - The filter folds its state and covariance whenever its reference
        moves; the transform derives per-line offsets from the published
        state without accumulating.
-     - bench ``+test=edges``: long run without fiducials with yaw and scale
-       set; model checks of the fold
+     - bench ``+test=registration``: 24 lines about 1,900 lines from
+       ``REF0`` with yaw and scale set; ``+test=edges`` across the wrap;
+       model checks of the fold
    * - S4
      - After a core reset, sources stopped at different points leave the
        channels one line apart under the same index.
