@@ -113,8 +113,14 @@ def fiducial():
     q = (ONE >> 10, ONE >> 10, ONE >> 12, ONE >> 12)
     seg.top.update({"Q_DX": q[0], "Q_DY": q[1], "Q_A": q[2], "Q_B": q[3], "KALMAN_EN": 1})
 
+    # Six beads on row 210 and two on row 212 keep all eight window slots
+    # open at once
     amplitude = (2400, 1800, 3000, 1200)
-    for yf in (210, 218, 226):
+    for x in (150, 300, 450, 600, 750, 870):
+        seg.add_bead(x, 210, truth, amplitude)
+    for x in (225, 525):
+        seg.add_bead(x, 212, truth, amplitude)
+    for yf in (218, 226):
         seg.add_bead(150, yf, truth, amplitude)
         seg.add_bead(870, yf, truth, amplitude)
         if yf == 218:

@@ -41,11 +41,19 @@ task automatic watch_filter(int segment);
   end
 endtask
 
+// A channel register written without an apply must not reach the core
+task automatic background_unapplied();
+  while (!checking) @(posedge clk);
+  wait_ready();
+  ring_write(2, CH_BACKGROUND, 32'hFFF);
+endtask
+
 task automatic test_fiducial();
   logic [31:0] loop_last, loop_max;
   longint bound, close_time;
   fork
     watch_filter(0);
+    background_unapplied();
   join_none
   run_segments(5000);
 
