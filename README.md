@@ -17,8 +17,9 @@ are in [doc/interface.rst](doc/interface.rst), and the review record is
 
 ## Targets and results
 
-Figures come from commit 7e37b79 (RTL) and the runs named in the last
-column; runs/ holds their records. Nothing is signed off yet.
+Each figure names its run; runs/ holds their records. Placement figures come
+from the RTL at commit fc812ba, cell counts after the area changes and bench
+figures from commit 02691d5. Nothing is signed off yet.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -26,7 +27,7 @@ column; runs/ holds their records. Nothing is signed off yet.
 | throughput, sustained workload | 2,000 records per 1,000 cycles | 2,000 | bench `+test=workload` |
 | end to end, last pixel of a line to its last record | 320 cycles | 270 | bench `+test=workload` |
 | fiducial loop | 160 cycles | 122 | bench `+test=fiducial` |
-| planned size | about 132,000 cells | 209,476 cells (4 x 41,822 + 42,188) | `runs/first-synthesis.rst` |
+| planned size | about 132,000 cells | 198,626 cells (4 x 39,407 + 40,998) | `runs/area-reduction.rst` |
 | die | within 7.0 mm2, about 1.2:1, 62% start | 8.18 mm2, 3074.88 x 2661.12 um, 1.155:1 | `runs/synthesis-settings.rst` |
 | instances outside the approved list | none | none in any netlist or placed DEF | `make check-cells` |
 | static IR drop (2.0% partition, 1.0% top) | | not run | |
@@ -44,17 +45,23 @@ the RTL.
 
 Open:
 
-- The design is over its planned size and die area: 209,476 cells against
+- The design is over its planned size and die area: 198,626 cells against
   about 132,000, and 8.18 mm2 against 7.0 mm2 (listed in `signoff/pending`).
+  The first area changes saved only 1.4%; meeting the cap needs a change of
+  plan (narrower lanes or fewer window slots, for example), which is next.
   `LANES` stays at 2, since one lane cannot reach the throughput goal of
   2,000 records per 1,000 cycles, although one lane would bring the total
   nearest 132,000. The lanes, the centroid unit and the fiducial scheduler
   are the largest units; area work on them is next.
 - Clock trees, the SRAM clock advance, routing, GDS, scan insertion, power
   and IR drop, and the whole sign-off run are not done yet.
-- Bench run `+test=resets +seed=2` fails while the RTL fault it shows (a ring
-  reset during an apply) is open; see `tb/pending`.
-- Coverage and mutants have not passed yet.
+- Mutants pass (15 of 20 control mutants caught, 75% against 70%), but five
+  survive and need sharper bench checks: a slot's `open` at its last pixel
+  and the send order and `held_valid` reset in the centroid unit, the
+  position queue's update reserve, and the map FIFO's line-end queue when
+  full. The ports' readiness after a core reset (`&channel_ready`) and the
+  top ring node's handshake idle also survive in the other pool. Coverage
+  (90% of lines and branches) passed on commit 0c04129.
 
 ## Building and testing
 
