@@ -58,6 +58,18 @@ define check_floorplan
 	$(LAYPNR) -exit $(ROOT)/scripts/check_floorplan.tcl
 endef
 
+# check_sram_advance: ODB, CORNER, LIBS, SDC
+define check_sram_advance
+	IEX_ODB=$(1) IEX_CORNER=$(2) IEX_LIBS="$(3)" IEX_SDC_FILE=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYPNR) -exit $(ROOT)/scripts/check_sram_advance.tcl
+endef
+
+# sram_advance_removed: ODB, CASE_ODB
+define sram_advance_removed
+	@mkdir -p $(dir $(2))
+	IEX_ODB=$(1) IEX_CASE_ODB=$(2) $(LAYPNR) -exit $(ROOT)/tests/cases/sram_advance_removed.tcl
+endef
+
 # stage_report: ODB, SDC, SLOW_LIBS, FAST_LIBS, TREE_BUILT, STAGE, LOG
 define stage_report
 	@IEX_ODB=$(1) IEX_SDC_FILE=$(2) IEX_LIBS_SLOW="$(3)" IEX_LIBS_FAST="$(4)" IEX_TREE_BUILT=$(5) \
