@@ -62,9 +62,9 @@ SHARED_SCRIPTS := $(filter-out %/abstract.tcl %/export_def.tcl %/stage_report.tc
 CHANNEL_SCRIPTS := $(filter $(ROOT)/flow/scripts/channel_%,$(FLOW_SCRIPTS)) $(SHARED_SCRIPTS)
 TOP_SCRIPTS := $(filter $(ROOT)/flow/scripts/top_%,$(FLOW_SCRIPTS)) $(SHARED_SCRIPTS)
 
-.PHONY: all lib synth-channel place-channel cts-channel route-channel abstract-channel \
+.PHONY: all lib synth-channel place-channel cts-channel grt-channel route-channel final-channel abstract-channel \
         synth-top place-top cts-top route-top check-cells check-cells-cases \
-        check-floorplan check-floorplan-cases unit-counts equiv equiv-channel equiv-top early \
+        check-floorplan check-floorplan-cases check-sram-advance check-sram-advance-cases unit-counts equiv equiv-channel equiv-top early \
         pictures ci-flow clean
 
 all: place-top
@@ -121,7 +121,7 @@ $(CHANNEL_DIR)/place.def: $(CHANNEL_RESULTS)/3_place.odb
 	$(call export_def,$<,$@)
 	$(call stage_report,$<,$(ROOT)/constraints/iex_channel.sdc,$(CHANNEL_LIBS_slow),$(CHANNEL_LIBS_fast),0,3_place,$(CHANNEL_DIR)/place.rpt)
 
-cts-channel: $(CHANNEL_RESULTS)/4_cts.odb
+cts-channel: $(CHANNEL_RESULTS)/4_cts.odb $(CHANNEL_DIR)/cts.rpt
 
 $(STAMPS)/cts-channel.sum: $(CHANNEL_RESULTS)/3_place.odb flow/iex_channel/config.mk $(CHANNEL_SCRIPTS) FORCE
 	$(content_stamp)
@@ -129,13 +129,40 @@ $(STAMPS)/cts-channel.sum: $(CHANNEL_RESULTS)/3_place.odb flow/iex_channel/confi
 $(CHANNEL_RESULTS)/4_cts.odb: $(STAMPS)/cts-channel.sum
 	$(call flow,$(CHANNEL_DIR),flow/iex_channel/config.mk,$(CHANNEL_NETLIST),do-cts)
 
-route-channel: $(CHANNEL_RESULTS)/5_route.odb
+$(CHANNEL_DIR)/cts.rpt: $(CHANNEL_RESULTS)/4_cts.odb
+	$(call stage_report,$<,$(ROOT)/constraints/iex_channel.sdc,$(CHANNEL_LIBS_slow),$(CHANNEL_LIBS_fast),1,4_cts,$@)
 
-$(STAMPS)/route-channel.sum: $(CHANNEL_RESULTS)/4_cts.odb flow/iex_channel/config.mk $(CHANNEL_SCRIPTS) FORCE
+grt-channel: $(CHANNEL_RESULTS)/5_1_grt.odb
+
+$(STAMPS)/grt-channel.sum: $(CHANNEL_RESULTS)/4_cts.odb flow/iex_channel/config.mk $(CHANNEL_SCRIPTS) FORCE
 	$(content_stamp)
 
-$(CHANNEL_RESULTS)/5_route.odb: $(STAMPS)/route-channel.sum
-	$(call flow,$(CHANNEL_DIR),flow/iex_channel/config.mk,$(CHANNEL_NETLIST),do-route)
+$(CHANNEL_RESULTS)/5_1_grt.odb: $(STAMPS)/grt-channel.sum
+	$(call flow,$(CHANNEL_DIR),flow/iex_channel/config.mk,$(CHANNEL_NETLIST),do-5_1_grt)
+
+route-channel: $(CHANNEL_RESULTS)/5_2_route.odb
+
+$(STAMPS)/route-channel.sum: $(CHANNEL_RESULTS)/5_1_grt.odb flow/iex_channel/config.mk FORCE
+	$(content_stamp)
+
+$(CHANNEL_RESULTS)/5_2_route.odb: $(STAMPS)/route-channel.sum
+	$(call flow,$(CHANNEL_DIR),flow/iex_channel/config.mk,$(CHANNEL_NETLIST),do-5_2_route)
+
+# Fill, final report and GDS, and the names that sign-off reads
+final-channel: $(CHANNEL_DIR)/final.def $(CHANNEL_DIR)/final.gds
+
+$(STAMPS)/final-channel.sum: $(CHANNEL_RESULTS)/5_2_route.odb flow/iex_channel/config.mk FORCE
+	$(content_stamp)
+
+$(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_final.gds &: $(STAMPS)/final-channel.sum
+	$(call flow,$(CHANNEL_DIR),flow/iex_channel/config.mk,$(CHANNEL_NETLIST),\
+	    do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+
+$(CHANNEL_DIR)/final.def: $(CHANNEL_RESULTS)/6_final.odb
+	$(call export_def,$<,$@)
+
+$(CHANNEL_DIR)/final.gds: $(CHANNEL_RESULTS)/6_final.gds
+	cp $< $@
 
 # Partition views for the top
 abstract-channel: $(CHANNEL_VIEW_FILES)
@@ -254,6 +281,24 @@ check-floorplan-cases: $(CHANNEL_RESULTS)/3_place.odb
 	    echo "check_floorplan passed a utilization setting of 70%"; exit 1; \
 	else grep FAIL $(OUT)/cases/check_floorplan.log; echo "check_floorplan failed on the changed copy, as it must"; fi
 
+# SRAM clock advance on the built tree, both corners, one session each
+check-sram-advance: $(CHANNEL_RESULTS)/4_cts.odb
+	$(call check_sram_advance,$<,slow,$(CHANNEL_LIBS_slow),$(ROOT)/constraints/iex_channel.sdc)
+	$(call check_sram_advance,$<,fast,$(CHANNEL_LIBS_fast),$(ROOT)/constraints/iex_channel.sdc)
+
+# A copy of the tree with the SRAMs moved back onto the register leaves must
+# fail, and on the window rather than on a broken run
+SRAM_CASE := $(OUT)/cases/sram_advance_removed.odb
+
+check-sram-advance-cases: $(CHANNEL_RESULTS)/4_cts.odb
+	$(call sram_advance_removed,$<,$(SRAM_CASE))
+	@if $(call check_sram_advance,$(SRAM_CASE),slow,$(CHANNEL_LIBS_slow),$(ROOT)/constraints/iex_channel.sdc) \
+	    > $(OUT)/cases/check_sram_advance.log 2>&1; then \
+	    echo "check_sram_advance passed a tree without the advance"; exit 1; fi
+	@grep "A_CLK\|outside" $(OUT)/cases/check_sram_advance.log || \
+	    { echo "check_sram_advance broke on the copy without the advance"; exit 1; }
+	@echo "check_sram_advance failed on the copy without the advance, as it must"
+
 # Equivalence of the last netlist of the flow with the RTL, the partition
 # as a black box at the top
 equiv: equiv-channel equiv-top
@@ -292,7 +337,7 @@ endef
 
 # Continuous integration: both levels from a clean build to placement, their
 # checks, early sign-off and equivalence, each step timed
-CI_STEPS := lib place-channel abstract-channel place-top check-cells check-floorplan early equiv
+CI_STEPS := lib place-channel abstract-channel check-sram-advance-cases place-top check-cells check-floorplan early equiv
 
 ci-flow:
 	rm -rf $(OUT)/lib $(OUT)/stamps $(OUT)/cases $(CHANNEL_DIR) $(TOP_DIR)

@@ -13,3 +13,7 @@ area-before,iex_channel,RTL 0c04129,synth,-0.12,,,,,515679,area-reduction.rst
 area-before,filbert_iex,RTL 0c04129,synth,0.007,,,,,638328,area-reduction.rst
 area-after,iex_channel,RTL 0c04129 with area changes,synth,-0.13,,,,,510541,area-reduction.rst
 area-after,filbert_iex,RTL 0c04129 with area changes,synth,0.02,,,,,632959,area-reduction.rst
+sram-advance-first,iex_channel,RTL 43f6149,4_cts,-0.094,-0.41,0.062,,,569188,clock-tree-and-global-route.rst
+sram-advance-rtl,iex_channel,RTL 25ac782,4_cts,-0.255,-1.72,-0.003,,,556293,clock-tree-and-global-route.rst
+grt-metal3-0.5,iex_channel,RTL 43f6149,5_1_grt,,,,4458 tracks on 1330 edges,,,clock-tree-and-global-route.rst
+grt-metal3-0.3,iex_channel,RTL 25ac782,5_1_grt,-0.760,-0.8,,2194 tracks on 1268 edges,,,clock-tree-and-global-route.rst

@@ -55,8 +55,20 @@ export POST_RESIZE_TCL = $(IEX_ROOT)/flow/scripts/place_repair.tcl
 # 0.3 ns is what sign-off allows at the port registers.
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
+# Every bank is clocked ahead of the registers that talk to it, which meets
+# its input hold by skew and gives the read path the time back. The window
+# is 0.85 to 1.2 ns at the slow corner and at least 0.37 ns at the fast one.
+# The taps keep a little inside both.
+export IEX_TAP_CLOCK = clk
+export IEX_MACRO_ADVANCE = RM_IHPSG13_* 0.9 1.17 0.39
+# Chains of two and more buffers, spread across the banks, were moved far
+# by legalization and came out slower than the tree wherever they started.
+export IEX_TAP_STAGES = 1
+export PRE_CTS_TCL = $(IEX_ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(IEX_ROOT)/flow/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# The banks meet input hold by their clock advance, so the margin that their
+# pins needed without it is no longer spent on every path.
+export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(IEX_ROOT)/flow/scripts/global_route.tcl

@@ -1,0 +1,117 @@
+# SRAM clock advance at one corner
+
+# Window in ns: every register that drives an SRAM input or takes its
+# output is clocked this much later than the SRAM's clock pin.
+set windows {
+    slow {0.85 1.2}
+    fast {0.37 inf}
+}
+set corner $::env(IEX_CORNER)
+if {![dict exists $windows $corner]} {
+    puts "FAIL: no window for corner $corner"
+    exit 1
+}
+lassign [dict get $windows $corner] window_min window_max
+
+foreach lib $::env(IEX_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(IEX_ODB)
+set ::env(IEX_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(IEX_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+unset_timing_derate
+estimate_parasitics -placement
+
+proc arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        return ""
+    }
+    return $value
+}
+
+proc clock_names {pin} {
+    lsort [lmap clock [get_property $pin clocks] {get_name $clock}]
+}
+
+set failures 0
+set checked 0
+puts [format "%-6s %-44s %9s %9s %9s %9s %9s" corner "SRAM clock pin" registers "pin (ns)" "min adv" "max adv" result]
+foreach inst [get_cells -hierarchical *] {
+    if {![get_property $inst is_memory]} {
+        continue
+    }
+    set inputs {}
+    set outputs {}
+    set clock_pins {}
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin is_register_clock]} {
+            lappend clock_pins $pin
+        } elseif {[get_property $pin direction] eq "input"} {
+            lappend inputs $pin
+        } else {
+            lappend outputs $pin
+        }
+    }
+
+    # Registers on both sides of the macro
+    set registers {}
+    foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
+        if {[get_property $pin is_register_clock]} {
+            dict set registers [get_full_name $pin] $pin
+        }
+    }
+    foreach end [get_fanout -from $outputs -flat -endpoints_only] {
+        foreach pin [get_pins -of_objects [get_cells -of_objects $end]] {
+            if {[get_property $pin is_register_clock]} {
+                dict set registers [get_full_name $pin] $pin
+            }
+        }
+    }
+
+    foreach clock_pin $clock_pins {
+        set name [get_full_name $clock_pin]
+        set pin_arrival [arrival $clock_pin]
+        set clocks [clock_names $clock_pin]
+        set advances {}
+        foreach pin [dict values $registers] {
+            if {[clock_names $pin] ne $clocks} {
+                continue
+            }
+            set register_arrival [arrival $pin]
+            if {$register_arrival eq "" || $pin_arrival eq ""} {
+                puts "FAIL: no clock arrival at $name or [get_full_name $pin]"
+                incr failures
+                continue
+            }
+            lappend advances [expr {$register_arrival - $pin_arrival}]
+        }
+        if {[llength $advances] == 0} {
+            puts "FAIL: no registers on [join $clocks] talk to $name"
+            incr failures
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$advances]
+        set high [tcl::mathfunc::max {*}$advances]
+        set result pass
+        if {$low < $window_min || $high > $window_max} {
+            set result FAIL
+            incr failures
+        }
+        puts [format "%-6s %-44s %9d %9.3f %9.3f %9.3f %9s" $corner $name [llength $advances] $pin_arrival $low $high $result]
+        incr checked
+    }
+}
+
+if {$checked == 0} {
+    puts "FAIL: no SRAM clock pin found"
+    exit 1
+}
+if {$failures > 0} {
+    puts "FAIL: $failures SRAM clock pins outside $window_min to $window_max ns at the $corner corner"
+    exit 1
+}
+puts "check_sram_advance: $checked SRAM clock pins within $window_min to $window_max ns at the $corner corner"
