@@ -31,7 +31,7 @@ figures from commit 02691d5. Nothing is signed off yet.
 | die | within 7.0 mm2, about 1.2:1, 62% start | 8.18 mm2, 3074.88 x 2661.12 um, 1.155:1 | `runs/synthesis-settings.rst` |
 | instances outside the approved list | none | none in any netlist or placed DEF | `make check-cells` |
 | static IR drop (2.0% partition, 1.0% top) | | not run | |
-| hold, hold buffers under 2% of cell area | | not run (no clock tree yet) | |
+| hold, hold buffers under 2% of cell area | | partition after the tree: hold -0.003 ns; the repair at global route adds 1,574 buffers (1.2% of area) | `runs/clock-tree-and-global-route.rst` |
 | DRC, LVS, antennas | | not run (not routed) | |
 
 ## What is closed and what is open
@@ -53,8 +53,13 @@ Open:
   2,000 records per 1,000 cycles, although one lane would bring the total
   nearest 132,000. The lanes, the centroid unit and the fiducial scheduler
   are the largest units; area work on them is next.
-- Clock trees, the SRAM clock advance, routing, GDS, scan insertion, power
-  and IR drop, and the whole sign-off run are not done yet.
+- The partition has a clock tree and global route (runs/clock-tree-and-global-route.rst):
+  setup -0.255 ns after the tree and -0.76 ns at one endpoint (`pix_tready`)
+  after the global-route repair, 1,268 gcell edges over their adjusted
+  capacity. The SRAM clock advance meets 0.85 to 1.2 ns at the slow corner
+  but misses 0.37 ns at the fast corner on two banks (listed in
+  `signoff/pending`). The top's clock tree, detailed routing, GDS, scan
+  insertion, power and IR drop, and the whole sign-off run are not done yet.
 - Mutants pass (15 of 20 control mutants caught, 75% against 70%), but five
   survive and need sharper bench checks: a slot's `open` at its last pixel
   and the send order and `held_valid` reset in the centroid unit, the
