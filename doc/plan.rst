@@ -87,10 +87,15 @@ line *n*+2 writes the bank of sweep *n*'s row 0, so a write into a
 bank waits (``pix_tready`` low) until the sweep that reads it is done. At full
 rate sweep *n* ends while line *n*+1 is written, so the input never waits.
 
-Read data goes from each macro straight into a capture register, and then
+Read data goes from each macro straight into a capture register under its
+pins. In the next cycle the capture registers are put in row order into a
+row register beside the lanes, and the row register's previous word moves
 into a one-word history register, so a lane sees words *k* and *k*-1 of all
-four rows. The first sweep after a core reset is the one after the fourth
-line.
+four rows four cycles after the read. The row register takes the wires from
+the bank column, up to 1.4 mm long, in a cycle of their own: with the row
+select and the lanes' window select in one cycle, the routed partition
+missed setup by 0.90 ns on those paths. The first sweep after a core reset
+is the one after the fourth line.
 
 A sweep serves one map line. The transform gives each map line a sweep number
 (``pos_sweep``) from the transformed reference point of the line, (x = 512,
@@ -483,12 +488,12 @@ Latency budgets
      - 1
    * - sweep to the last word
      - 256
-   * - read capture, history, window select, filters
-     - 12
+   * - read capture, row order, history, window select, filters
+     - 13
    * - partition output to the east pin
      - 7
    * - total, against 320
-     - 280
+     - 281
 
 The end-to-end bound holds while the map and the output do not stall and no
 word has more than ``LANES`` clusters completing. The loop bound holds with no

@@ -62,8 +62,8 @@ module iex_channel #(
   localparam int LANE_LATENCY = 3;
 
   // A result holds its credit from the issue decision until its pair leaves
-  // res_data, LANE_LATENCY + 6 cycles at full rate, two results a cycle.
-  localparam int CREDITS = 2 * (LANE_LATENCY + 6) + 2;
+  // res_data, LANE_LATENCY + 7 cycles at full rate, two results a cycle.
+  localparam int CREDITS = 2 * (LANE_LATENCY + 7) + 2;
   localparam int SLOTS = LANES + 1;
   localparam int HALVES = CREDITS - 2;
   localparam int PAIRS = HALVES / 2;

@@ -2,9 +2,11 @@
 // written into the bank after line m-1's, and may start only once the sweep
 // two lines back (the last one that reads that bank) has made its last read.
 // A sweep reads the same word of its four row banks in one cycle. Read data
-// goes straight from DOUT into a capture register per bank, and the previous
-// word of each row is kept in a history register, so the window holds words
-// w-1 and w of rows 0 to 3 three cycles after the read was requested.
+// goes straight from DOUT into a capture register per bank. The banks' rows
+// are then put in order into a row register beside the lanes, and the
+// previous word of each row is kept in a history register, so the window
+// holds words w-1 and w of rows 0 to 3 four cycles after the read was
+// requested.
 module iex_line_buffer (
   input  logic         clk,
   input  logic         rst_n,
@@ -209,37 +211,49 @@ module iex_line_buffer (
     return word;
   endfunction
 
-  // The first tap is pixel 1 at the earliest, so the history keeps only
-  // pixels 1 to 3 of word w-1 and pixel 0 of the window reads as zero.
-  logic                  history_clock;
-  logic [ROWS-1:0][35:0] history;
-  logic [BANKS-1:0]      window_rows;
-
-  iex_clock_gate u_history_gate (
-    .clk         (clk),
-    .enable      (capture_new),
-    .test_enable (scan_en),
-    .gated_clk   (history_clock)
-  );
-
-  always_ff @(posedge history_clock) begin
-    for (int row = 0; row < ROWS; row++) begin
-      history[row] <= 36'(row_word(capture_rows, row, capture) >> 12);
-    end
-  end
+  // Row order
+  // The capture registers stand under the bank pins, up to 1.4 mm from the
+  // lanes, so the row select gets a register of its own at the far end of
+  // those wires rather than sharing a cycle with the lanes' window select.
+  logic                  row_load;
+  logic                  row_clock;
+  logic [BANKS-1:0]      row_banks;
+  logic [ROWS-1:0][47:0] row_current;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_rows <= BANKS'(1);
-    end else if (capture_new) begin
-      window_rows <= capture_rows;
+      row_load <= 1'b0;
+      row_banks <= BANKS'(1);
+    end else begin
+      row_load <= capture_new;
+      if (capture_new) begin
+        row_banks <= capture_rows;
+      end
+    end
+  end
+
+  iex_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_load),
+    .test_enable (scan_en),
+    .gated_clk   (row_clock)
+  );
+
+  // The first tap is pixel 1 at the earliest, so the history keeps only
+  // pixels 1 to 3 of word w-1 and pixel 0 of the window reads as zero.
+  logic [ROWS-1:0][35:0] history;
+
+  always_ff @(posedge row_clock) begin
+    for (int row = 0; row < ROWS; row++) begin
+      row_current[row] <= row_word(row_banks, row, capture);
+      history[row] <= row_current[row][47:12];
     end
   end
 
   for (genvar row = 0; row < ROWS; row++) begin : gen_window
     assign window[96*row +: 12] = 12'd0;
     assign window[96*row + 12 +: 36] = history[row];
-    assign window[96*row + 48 +: 48] = row_word(window_rows, row, capture);
+    assign window[96*row + 48 +: 48] = row_current[row];
   end
 
   single_port: assert property (@(posedge clk) disable iff (!rst_n)

@@ -43,7 +43,7 @@ module iex_position_queue #(
 
   localparam int SLOTS = LANES + 1;
   localparam int BEATS = (LANES + 3) / 2;
-  localparam int ISSUE_DELAY = 3;
+  localparam int ISSUE_DELAY = 4;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
