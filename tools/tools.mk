@@ -22,14 +22,14 @@ define synthesize
 	@grep -h "FLOW-040" $(1)/synth.log
 endef
 
-# flow: WORK_DIR, CONFIG, NETLIST, STAGES
+# flow: WORK_DIR, CONFIG, NETLIST, STAGES, VARIANT (base unless given)
 # The stock flow's stages run on the place-and-route tool from the
 # synthesized netlist. The do- targets run every stage asked for, whatever
 # the dates: the Makefile's content stamps decide what is stale.
 define flow
 	@mkdir -p $(1)
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	    DESIGN_CONFIG=$(ROOT)/$(2) WORK_HOME=$(1) FLOW_VARIANT=base \
+	    DESIGN_CONFIG=$(ROOT)/$(2) WORK_HOME=$(1) FLOW_VARIANT=$(if $(5),$(5),base) \
 	    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) \
 	    SYNTH_NETLIST_FILES=$(3) IEX_ROOT=$(ROOT) IEX_BUILD=$(OUT) \
 	    $(4)
@@ -45,7 +45,7 @@ endef
 define partition_view
 	@mkdir -p $(2)
 	@echo "views: iex_channel $(4)"
-	@IEX_CORNER=$(4) IEX_VIEWS=$(2) IEX_ODB=$(1) IEX_TREE_BUILT=$(3) \
+	@IEX_CORNER=$(4) IEX_VIEWS=$(2) IEX_ODB=$(1) IEX_TREE_BUILT=$(3) IEX_ROUTED=$(CHANNEL_ROUTED) \
 	IEX_LIBS="$(call corner_libs,$(4),$(CHANNEL_MACROS))" \
 	IEX_SDC_FILE=$(ROOT)/constraints/iex_channel.sdc DESIGN_NAME=iex_channel PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYPNR) -exit $(ROOT)/flow/scripts/abstract.tcl > $(2)/$(4).log 2>&1 \
@@ -70,12 +70,13 @@ define sram_advance_removed
 	IEX_ODB=$(1) IEX_CASE_ODB=$(2) $(LAYPNR) -exit $(ROOT)/tests/cases/sram_advance_removed.tcl
 endef
 
-# stage_report: ODB, SDC, SLOW_LIBS, FAST_LIBS, TREE_BUILT, STAGE, LOG
+# stage_report: ODB, SDC, SLOW_LIBS, FAST_LIBS, TREE_BUILT, STAGE, LOG, ROUTED, DRC_REPORT
 define stage_report
 	@IEX_ODB=$(1) IEX_SDC_FILE=$(2) IEX_LIBS_SLOW="$(3)" IEX_LIBS_FAST="$(4)" IEX_TREE_BUILT=$(5) \
+	IEX_ROUTED=$(if $(8),1,0) IEX_DRC_REPORT=$(9) IEX_PENDING=$(ROOT)/signoff/pending \
 	IEX_STAGE=$(6) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYPNR) -exit $(ROOT)/flow/scripts/stage_report.tcl > $(7) 2>&1 || { tail -20 $(7); exit 1; }
-	@grep "^figures:" $(7)
+	@grep "^figures:\|^routing:\|^PENDING:" $(7)
 endef
 
 # equivalence: WORK_DIR, TOP, NETLIST, STAGES, BLACKBOXES, LIBERTY
@@ -83,3 +84,23 @@ define equivalence
 	@echo "equivalence: $(2)"
 	@EQUIV_THREADS=$(TOOL_THREADS) bash $(ROOT)/tools/equiv.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" $(RTL_FILES)
 endef
+
+# route_eco: ODB, SDC, SLOW_LIBS, FAST_LIBS, ODB_OUT, SDC_OUT, LOG
+# Repair on extracted wires of the routed database and route again, the
+# margins as the flow's own repair has them
+define route_eco
+	@mkdir -p $(dir $(5))
+	@echo "route ECO: $(notdir $(1))"
+	@IEX_ODB=$(1) IEX_SDC_FILE=$(2) IEX_LIBS_SLOW="$(3)" IEX_LIBS_FAST="$(4)" \
+	IEX_ODB_OUT=$(5) IEX_SDC_OUT=$(6) IEX_DRC_OUT=$(dir $(5))5_route_drc.rpt IEX_DONT_USE="$$(cat $(LIB)/dont_use.txt)" \
+	IEX_SETUP_MARGIN=$(ECO_SETUP_MARGIN) IEX_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	IEX_CAP_MARGIN=$(ECO_CAP_MARGIN) IEX_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYPNR) -threads $(TOOL_THREADS) -exit $(ROOT)/tools/route_eco.tcl > $(7) 2>&1 || { tail -20 $(7); exit 1; }
+	@grep -h "^worst slack\|^tns" $(7)
+endef
+
+ECO_SETUP_MARGIN ?= 0.0
+ECO_HOLD_MARGIN ?= 0.05
+ECO_CAP_MARGIN ?= 15
+ECO_SLEW_MARGIN ?= 10

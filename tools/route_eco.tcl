@@ -1,0 +1,34 @@
+# Timing ECO on a routed level: repair on extracted wires, route again
+
+set platform $::env(PLATFORM_DIR)
+
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $::env(IEX_LIBS_[string toupper $corner]) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(IEX_ODB)
+set ::env(IEX_MODE) flow
+set ::clock_tree_built 1
+read_sdc $::env(IEX_SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $::env(IEX_DONT_USE)
+
+# The extraction rules are nominal, and sign-off reads the slow corner with
+# 1.12 times their capacitance, so load and slew limits keep that margin.
+repair_routed_timing \
+    -setup_margin $::env(IEX_SETUP_MARGIN) \
+    -hold_margin $::env(IEX_HOLD_MARGIN) \
+    -extract_args [list -ext_model_file $platform/IHP_rcx_patterns.rules] \
+    -design_args [list -cap_margin $::env(IEX_CAP_MARGIN) -slew_margin $::env(IEX_SLEW_MARGIN)] \
+    -route_args [list -droute_end_iter 64]
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+check_antennas
+drt::check_drc -output_file $::env(IEX_DRC_OUT)
+
+write_db $::env(IEX_ODB_OUT)
+write_sdc -no_timestamp $::env(IEX_SDC_OUT)
