@@ -47,13 +47,13 @@ CHANNEL_LIBS_fast := $(call corner_libs,fast,$(CHANNEL_MACROS))
 TOP_LIBS_slow := $(call corner_libs,slow,$(TOP_MACROS)) $(CHANNEL_VIEWS)/iex_channel_slow.lib
 TOP_LIBS_fast := $(call corner_libs,fast,$(TOP_MACROS)) $(CHANNEL_VIEWS)/iex_channel_fast.lib
 
-# The database that the partition's views are written from: the one after
-# the clock tree for now, the routed one later. A view of the placed database
-# shows the whole unbuffered clock net at the clk pin (7.1 pF against 25 fF
-# after the tree), and the top's tree stalls on it.
-CHANNEL_VIEW_STAGE ?= 4_cts
-CHANNEL_VIEW_DB := $(CHANNEL_RESULTS)/$(CHANNEL_VIEW_STAGE).odb
-CHANNEL_TREE_BUILT := $(if $(filter 3_%,$(CHANNEL_VIEW_STAGE)),0,1)
+# The partition's views come from its final database, with extracted wires.
+# A view of the placed database shows the whole unbuffered clock net at the
+# clk pin (7.1 pF against 25 fF after the tree), and the top's tree stalls on
+# it.
+CHANNEL_VIEW_DB := $(CHANNEL_DIR)/results/ihp-sg13g2/iex_channel/eco/6_final.odb
+CHANNEL_TREE_BUILT := 1
+CHANNEL_ROUTED := 1
 
 # Layout scripts: each level's own, and those that both share
 FLOW_SCRIPTS := $(sort $(wildcard $(ROOT)/flow/scripts/*.tcl))
@@ -62,8 +62,8 @@ SHARED_SCRIPTS := $(filter-out %/abstract.tcl %/export_def.tcl %/stage_report.tc
 CHANNEL_SCRIPTS := $(filter $(ROOT)/flow/scripts/channel_%,$(FLOW_SCRIPTS)) $(SHARED_SCRIPTS)
 TOP_SCRIPTS := $(filter $(ROOT)/flow/scripts/top_%,$(FLOW_SCRIPTS)) $(SHARED_SCRIPTS)
 
-.PHONY: all lib synth-channel place-channel cts-channel grt-channel route-channel final-channel abstract-channel \
-        synth-top place-top cts-top route-top check-cells check-cells-cases \
+.PHONY: all lib synth-channel place-channel cts-channel grt-channel route-channel eco-channel final-channel abstract-channel \
+        synth-top place-top cts-top grt-top route-top eco-top final-top check-cells check-cells-cases \
         check-floorplan check-floorplan-cases check-sram-advance check-sram-advance-cases unit-counts equiv equiv-channel equiv-top early \
         pictures ci-flow clean
 
@@ -148,20 +148,38 @@ $(STAMPS)/route-channel.sum: $(CHANNEL_RESULTS)/5_1_grt.odb flow/iex_channel/con
 $(CHANNEL_RESULTS)/5_2_route.odb: $(STAMPS)/route-channel.sum
 	$(call flow,$(CHANNEL_DIR),flow/iex_channel/config.mk,$(CHANNEL_NETLIST),do-5_2_route)
 
+# Timing ECO on the routed partition
+# The last setup and hold misses are repaired on extracted wires of the
+# routed database, which is then routed again. The result stands in a flow
+# variant of its own, from which fill, the final report and the GDS follow.
+CHANNEL_ECO := $(CHANNEL_DIR)/results/ihp-sg13g2/iex_channel/eco
+
+eco-channel: $(CHANNEL_ECO)/5_2_route.odb
+
+$(STAMPS)/eco-channel.sum: $(CHANNEL_RESULTS)/5_2_route.odb tools/route_eco.tcl tools/tools.mk \
+        constraints/iex_channel.sdc $(LIB)/dont_use.txt FORCE
+	$(content_stamp)
+
+$(CHANNEL_ECO)/5_2_route.odb: $(STAMPS)/eco-channel.sum
+	$(call route_eco,$(CHANNEL_RESULTS)/5_2_route.odb,$(ROOT)/constraints/iex_channel.sdc,\
+	    $(CHANNEL_LIBS_slow),$(CHANNEL_LIBS_fast),$@,$(CHANNEL_ECO)/5_1_grt.sdc,$(CHANNEL_DIR)/eco.log)
+
 # Fill, final report and GDS, and the names that sign-off reads
 final-channel: $(CHANNEL_DIR)/final.def $(CHANNEL_DIR)/final.gds
 
-$(STAMPS)/final-channel.sum: $(CHANNEL_RESULTS)/5_2_route.odb flow/iex_channel/config.mk FORCE
+$(STAMPS)/final-channel.sum: $(CHANNEL_ECO)/5_2_route.odb flow/iex_channel/config.mk FORCE
 	$(content_stamp)
 
-$(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_final.gds &: $(STAMPS)/final-channel.sum
+$(CHANNEL_ECO)/6_final.odb $(CHANNEL_ECO)/6_final.gds &: $(STAMPS)/final-channel.sum
 	$(call flow,$(CHANNEL_DIR),flow/iex_channel/config.mk,$(CHANNEL_NETLIST),\
-	    do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+	    do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,eco)
 
-$(CHANNEL_DIR)/final.def: $(CHANNEL_RESULTS)/6_final.odb
+$(CHANNEL_DIR)/final.def: $(CHANNEL_ECO)/6_final.odb
 	$(call export_def,$<,$@)
+	$(call stage_report,$<,$(ROOT)/constraints/iex_channel.sdc,$(CHANNEL_LIBS_slow),$(CHANNEL_LIBS_fast),1,6_final,\
+	    $(CHANNEL_DIR)/final.rpt,routed,$(CHANNEL_ECO)/5_route_drc.rpt)
 
-$(CHANNEL_DIR)/final.gds: $(CHANNEL_RESULTS)/6_final.gds
+$(CHANNEL_DIR)/final.gds: $(CHANNEL_ECO)/6_final.gds
 	cp $< $@
 
 # Partition views for the top
@@ -212,13 +230,51 @@ $(STAMPS)/cts-top.sum: $(TOP_RESULTS)/3_place.odb flow/filbert_iex/config.mk $(T
 $(TOP_RESULTS)/4_cts.odb: $(STAMPS)/cts-top.sum
 	$(call flow,$(TOP_DIR),flow/filbert_iex/config.mk,$(TOP_NETLIST),do-cts)
 
-route-top: $(TOP_RESULTS)/5_route.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
 
-$(STAMPS)/route-top.sum: $(TOP_RESULTS)/4_cts.odb flow/filbert_iex/config.mk $(TOP_SCRIPTS) FORCE
+$(STAMPS)/grt-top.sum: $(TOP_RESULTS)/4_cts.odb flow/filbert_iex/config.mk $(TOP_SCRIPTS) FORCE
 	$(content_stamp)
 
-$(TOP_RESULTS)/5_route.odb: $(STAMPS)/route-top.sum
-	$(call flow,$(TOP_DIR),flow/filbert_iex/config.mk,$(TOP_NETLIST),do-route)
+$(TOP_RESULTS)/5_1_grt.odb: $(STAMPS)/grt-top.sum
+	$(call flow,$(TOP_DIR),flow/filbert_iex/config.mk,$(TOP_NETLIST),do-5_1_grt)
+
+route-top: $(TOP_RESULTS)/5_2_route.odb
+
+$(STAMPS)/route-top.sum: $(TOP_RESULTS)/5_1_grt.odb flow/filbert_iex/config.mk FORCE
+	$(content_stamp)
+
+$(TOP_RESULTS)/5_2_route.odb: $(STAMPS)/route-top.sum
+	$(call flow,$(TOP_DIR),flow/filbert_iex/config.mk,$(TOP_NETLIST),do-5_2_route)
+
+# Timing ECO on the routed top, as on the partition
+TOP_ECO := $(TOP_DIR)/results/ihp-sg13g2/filbert_iex/eco
+
+eco-top: $(TOP_ECO)/5_2_route.odb
+
+$(STAMPS)/eco-top.sum: $(TOP_RESULTS)/5_2_route.odb tools/route_eco.tcl tools/tools.mk \
+        constraints/filbert_iex.sdc $(LIB)/dont_use.txt $(CHANNEL_VIEW_FILES) FORCE
+	$(content_stamp)
+
+$(TOP_ECO)/5_2_route.odb: $(STAMPS)/eco-top.sum
+	$(call route_eco,$(TOP_RESULTS)/5_2_route.odb,$(ROOT)/constraints/filbert_iex.sdc,\
+	    $(TOP_LIBS_slow),$(TOP_LIBS_fast),$@,$(TOP_ECO)/5_1_grt.sdc,$(TOP_DIR)/eco.log)
+
+final-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+
+$(STAMPS)/final-top.sum: $(TOP_ECO)/5_2_route.odb flow/filbert_iex/config.mk $(CHANNEL_DIR)/final.gds FORCE
+	$(content_stamp)
+
+$(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds &: $(STAMPS)/final-top.sum
+	$(call flow,$(TOP_DIR),flow/filbert_iex/config.mk,$(TOP_NETLIST),\
+	    do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,eco)
+
+$(TOP_DIR)/final.def: $(TOP_ECO)/6_final.odb
+	$(call export_def,$<,$@)
+	$(call stage_report,$<,$(ROOT)/constraints/filbert_iex.sdc,$(TOP_LIBS_slow),$(TOP_LIBS_fast),1,6_final,\
+	    $(TOP_DIR)/final.rpt,routed,$(TOP_ECO)/5_route_drc.rpt)
+
+$(TOP_DIR)/final.gds: $(TOP_ECO)/6_final.gds
+	cp $< $@
 
 # Cells and flip-flops by unit
 # A second synthesis keeps each module apart, with logic still optimized
@@ -281,8 +337,8 @@ check-floorplan-cases: $(CHANNEL_RESULTS)/3_place.odb
 	    echo "check_floorplan passed a utilization setting of 70%"; exit 1; \
 	else grep FAIL $(OUT)/cases/check_floorplan.log; echo "check_floorplan failed on the changed copy, as it must"; fi
 
-# SRAM clock advance on the built tree, both corners, one session each
-check-sram-advance: $(CHANNEL_RESULTS)/4_cts.odb
+# SRAM clock advance on the routed partition, both corners, one session each
+check-sram-advance: $(CHANNEL_VIEW_DB)
 	$(call check_sram_advance,$<,slow,$(CHANNEL_LIBS_slow),$(ROOT)/constraints/iex_channel.sdc)
 	$(call check_sram_advance,$<,fast,$(CHANNEL_LIBS_fast),$(ROOT)/constraints/iex_channel.sdc)
 

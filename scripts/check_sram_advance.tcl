@@ -23,7 +23,21 @@ read_sdc $::env(IEX_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 unset_timing_derate
-estimate_parasitics -placement
+
+# Extracted wires where the database is routed
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+puts "check_sram_advance: [expr {$routed ? {extracted} : {estimated}}] wires"
 
 proc arrival {pin} {
     set value [get_property $pin arrival_max_rise]

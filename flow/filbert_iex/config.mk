@@ -16,7 +16,8 @@ export IEX_MODE = flow
 
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(FIFO).lef $(SRAM_DIR)/lef/$(TABLE).lef \
     $(PARTITION_VIEWS)/iex_channel.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(FIFO).gds $(SRAM_DIR)/gds/$(TABLE).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(FIFO).gds $(SRAM_DIR)/gds/$(TABLE).gds \
+    $(IEX_BUILD)/iex_channel/final.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(FIFO)_slow_1p08V_125C.lib \
     $(SRAM_DIR)/lib/$(TABLE)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/iex_channel_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(FIFO)_fast_1p32V_m55C.lib \
@@ -53,13 +54,33 @@ export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 export PLACE_DENSITY = 0.62
 export POST_RESIZE_TCL = $(IEX_ROOT)/flow/scripts/place_repair.tcl
+# Extraction of the routed partition read up to 20% more load on the long
+# wires from the bank captures than the estimates did (319 fF against the
+# 300 fF limit), so every repair keeps that much below the limits.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 10
 
 # Clock tree
 # Liberty's fanout limit of 8 binds the clock nets too. Without a bound the
 # tree builder spends skew on late paths (957 ps in the partition), and
 # 0.3 ns is what sign-off allows at the port registers.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
+# A leaf that spans a bank has to route round it: one leaf of three row
+# registers in two bank channels came out at 277 fF and a 329 ps slew, so
+# leaves stay within 60 um.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -sink_clustering_max_diameter 60
 export SKIP_CTS_REPAIR_TIMING = 1
+# The memories are clocked ahead of their registers as in the partition.
+# Each partition's clock pin is tapped ahead of the top's registers by the
+# partition's own insertion delay, so that its port registers and the top's
+# share one edge (IEX_PARTITION_ADVANCE: least and most at the slow corner,
+# least at the fast one, from the routed partition's port registers).
+export IEX_TAP_CLOCK = clk
+# The routed partition's port registers see clk 1.96 ns after its pin at the
+# slow corner and 0.79 ns at the fast one.
+IEX_PARTITION_ADVANCE = iex_channel 1.76 2.16 0.65
+export IEX_MACRO_ADVANCE = RM_IHPSG13_* 0.9 1.17 0.39 $(IEX_PARTITION_ADVANCE)
+export IEX_TAP_STAGES = 1
+export PRE_CTS_TCL = $(IEX_ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(IEX_ROOT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 

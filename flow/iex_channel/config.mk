@@ -48,12 +48,20 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export PLACE_DENSITY = 0.62
 export POST_RESIZE_TCL = $(IEX_ROOT)/flow/scripts/place_repair.tcl
+# Extraction of the routed partition read up to 20% more load on the long
+# wires from the bank captures than the estimates did (319 fF against the
+# 300 fF limit), so every repair keeps that much below the limits.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 10
 
 # Clock tree
 # Liberty's fanout limit of 8 binds the clock nets too. Without a bound the
 # tree builder spends skew on late paths (957 ps in the partition), and
 # 0.3 ns is what sign-off allows at the port registers.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
+# A leaf that spans a bank has to route round it: one leaf of three row
+# registers in two bank channels came out at 277 fF and a 329 ps slew, so
+# leaves stay within 60 um.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -sink_clustering_max_diameter 60
 export SKIP_CTS_REPAIR_TIMING = 1
 # Every bank is clocked ahead of the registers that talk to it, which meets
 # its input hold by skew and gives the read path the time back. The window

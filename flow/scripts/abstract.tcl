@@ -20,7 +20,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$::env(IEX_ROUTED)} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # The top adds the source latency itself
 set_clock_latency -source 0 [all_clocks]

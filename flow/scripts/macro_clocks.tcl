@@ -33,13 +33,14 @@ proc ::iex_center {iterm} {
 }
 
 # Tree nets of the core clock
-# Nets behind a clock gate belong to the tree, but only ungated buffer
-# outputs can feed a macro.
+# Nets behind a clock gate belong to the tree, but only ungated nets of the
+# clock's own polarity can feed a macro. The top's tree is built of
+# inverters, so each net keeps the parity of the inversions above it.
 set ::iex_tree_nets [dict create [$root getName] 1]
 set ::iex_taps [list $root]
-set queue [list $root]
+set queue [list [list $root 0]]
 while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
+    lassign [lindex $queue 0] net parity
     set queue [lrange $queue 1 end]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -48,9 +49,11 @@ while {[llength $queue] > 0} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set is_buffer [string match sg13g2_buf_* $master]
-        if {!$is_buffer && ![string match sg13g2_*lgcp_* $master]} {
+        set is_inverter [string match sg13g2_inv_* $master]
+        if {!$is_buffer && !$is_inverter && ![string match sg13g2_*lgcp_* $master]} {
             continue
         }
+        set next_parity [expr {$is_inverter ? !$parity : $parity}]
         foreach output [$inst getITerms] {
             if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
                 continue
@@ -58,8 +61,8 @@ while {[llength $queue] > 0} {
             set next [$output getNet]
             if {![dict exists $::iex_tree_nets [$next getName]]} {
                 dict set ::iex_tree_nets [$next getName] 1
-                lappend queue $next
-                if {$is_buffer && ![string match clock_tap* [$inst getName]]} {
+                lappend queue [list $next $next_parity]
+                if {($is_buffer || $is_inverter) && !$next_parity && ![string match clock_tap* [$inst getName]]} {
                     lappend ::iex_taps $next
                 }
             }

@@ -11,7 +11,12 @@ set ::env(IEX_MODE) func
 set ::clock_tree_built $::env(IEX_TREE_BUILT)
 read_sdc $::env(IEX_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set routed [expr {[info exists ::env(IEX_ROUTED)] && $::env(IEX_ROUTED)}]
+if {$routed} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -33,3 +38,49 @@ puts [format "figures: stage %s cells %d cell_area_um2 %.0f setup_wns_ns %.3f se
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3
+
+# A routed stage must meet timing and route clean, unless the miss stands in
+# signoff/pending under flow_timing or flow_routing
+if {$routed} {
+    set pending {}
+    set channel [open $::env(IEX_PENDING) r]
+    foreach line [split [read $channel] \n] {
+        lappend pending [lindex $line 0]
+    }
+    close $channel
+
+    set drc_count 0
+    set channel [open $::env(IEX_DRC_REPORT) r]
+    foreach line [split [read $channel] \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr drc_count
+        }
+    }
+    close $channel
+    set open_nets 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            incr open_nets
+        }
+    }
+    puts [format "routing: %d router DRC violations, %d nets without wires" $drc_count $open_nets]
+
+    set failures {}
+    if {$setup_wns < 0 || $hold_wns < 0} {
+        lappend failures flow_timing
+    }
+    if {$drc_count > 0 || $open_nets > 0} {
+        lappend failures flow_routing
+    }
+    foreach failure $failures {
+        if {$failure in $pending} {
+            puts "PENDING: $failure"
+        } else {
+            puts "FAIL: $failure"
+            exit 1
+        }
+    }
+}
