@@ -15,8 +15,18 @@ shift 6
 # folder, so it runs in the real folder with its inputs one level below.
 rm -rf "$work"
 mkdir -p "$work/in"
-cp "$netlist" "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
+
+# Scan chains
+# With scan_en held low the chains differ from the RTL only at scan_out,
+# which the RTL ties low, and at the partitions' scan_in pins, which the
+# top's RTL ties low. The reference loses scan_out, and the netlist's copy
+# makes it a wire and ties those pins low again.
+remove_ports=()
+if grep -q "output.* scan_out;" "$netlist"; then
+    remove_ports=(--remove-port scan_out)
+fi
+python3 "$(dirname "$0")/equiv_scan.py" "$netlist" "$work/in/net.v" $blackboxes
 cd "$work"
 
 # Reference
@@ -28,7 +38,7 @@ box_options=()
 for box in $blackboxes; do
     box_options+=(--blackbox "$box")
 done
-gatesyn ref --top "$top" "${lib_options[@]}" "${box_options[@]}" -o in/ref.v --findings in/findings.txt "$@" \
+gatesyn ref --top "$top" "${lib_options[@]}" "${box_options[@]}" "${remove_ports[@]}" -o in/ref.v --findings in/findings.txt "$@" \
     > ref.log 2>&1 || { tail -20 ref.log; exit 1; }
 
 # The synthesis stages guide the search only where they define every module,
@@ -43,7 +53,7 @@ fi
 # Job
 # Both clocks are listed, which needs control_rule off, so glitches and
 # crossings are left to sign-off. The test controls are held at their
-# functional values, as the scan chains are not stitched yet.
+# functional values.
 {
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
