@@ -93,17 +93,17 @@ set_output_delay {*}$ring -max 24.0 $ring_outputs
 set_output_delay {*}$ring -min 0.0 $ring_outputs
 
 # Test interface
-# Chains 0 to 3 shift on clk and chain 4 on ring_clk.
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+# Chains 0 to 5 shift on clk and chain 6 on ring_clk.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set_input_delay {*}$core -max $core_in_max $core_scan_in
 set_input_delay {*}$core -min 0.1 $core_scan_in
 set_output_delay {*}$core -max $core_out_max $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
-set_input_delay {*}$ring -max 24.0 [get_ports scan_in[4]]
-set_input_delay {*}$ring -min 0.1 [get_ports scan_in[4]]
-set_output_delay {*}$ring -max 24.0 [get_ports scan_out[4]]
-set_output_delay {*}$ring -min 0.0 [get_ports scan_out[4]]
+set_input_delay {*}$ring -max 24.0 [get_ports scan_in[6]]
+set_input_delay {*}$ring -min 0.1 [get_ports scan_in[6]]
+set_output_delay {*}$ring -max 24.0 [get_ports scan_out[6]]
+set_output_delay {*}$ring -min 0.0 [get_ports scan_out[6]]
 if {$iex_mode eq "flow"} {
     set_input_delay {*}$core -max 0.0 [get_ports scan_en]
     set_input_delay {*}$core -min 0.0 [get_ports scan_en]

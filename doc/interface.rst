@@ -127,7 +127,9 @@ Top-level ports
      - out
      - 12
      - clk or ring_clk
-     - scan chain outputs, driven low in the RTL
+     - scan chain outputs, driven low in the RTL and by the chains once
+       they are stitched in the layout (chains 0 to 9 on ``clk``, 10 and 11
+       on ``ring_clk``)
 
 Pixels
 ~~~~~~
@@ -516,8 +518,8 @@ can arrive in the two cycles after it lowers ``ready``. Only the first beat's
        ``channel_id`` + 1
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 5
-     - chains 0 to 3 on ``clk``, chain 4 on ``ring_clk``
+     - 7
+     - chains 0 to 5 on ``clk``, chain 6 on ``ring_clk``
    * - ``pix_tdata``, ``pix_tvalid``, ``pix_tlast``, ``pix_tready``
      - in, out
      - 48, 1, 1, 1

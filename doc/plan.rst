@@ -759,12 +759,12 @@ wire between two partitions, so the ring ports have 40 - 16 = 24 ns outside.
      - input max / min (ns)
      - output max / min (ns)
    * - ``pix_*``, ``pos_*``, ``res_*``, ``fid_*``, ``line_count``,
-       ``ready``, ``rst_n``, ``scan_in[3:0]``, ``scan_out[3:0]``
+       ``ready``, ``rst_n``, ``scan_in[5:0]``, ``scan_out[5:0]``
      - ``clk``
      - 5.0 / 0.1
      - 5.0 / 0.0
-   * - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``, ``scan_in[4]``,
-       ``scan_out[4]``
+   * - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``, ``scan_in[6]``,
+       ``scan_out[6]``
      - ``ring_clk``
      - 24.0 / 0.1
      - 24.0 / 0.0
@@ -777,8 +777,8 @@ wire between two partitions, so the ring ports have 40 - 16 = 24 ns outside.
 timed like any other input into the partition's reset registers.
 
 At the top, scan chains 0 to 9 shift on ``clk`` and chains 10 and 11 on
-``ring_clk``, with the west edge's 3.2 ns and the ring's 16 ns. This chain
-split is an assumption until the chains are stitched.
+``ring_clk``, with the west edge's 3.2 ns and the ring's 16 ns, as "Test"
+below explains.
 
 Exceptions
 ~~~~~~~~~~
@@ -809,3 +809,71 @@ Exceptions
    * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
      - both
      - the tester holds them for a whole mode
+
+Test
+----
+
+Every flip-flop is a scan flop with the same reset (``sg13g2_sdfrbpq_1`` or
+``_2`` in place of ``sg13g2_dfrbpq_1`` or ``_2``), and the clock gates take
+``scan_en`` as their test enable. The approved list has no latch, so a chain
+never changes clock. Each chain stays in one domain and one level, and no
+segment of a level is longer than 600 flops.
+
+We swap the flops in the layout flow, after the floorplan and before the
+power grid, and tie their scan data low. After the first global placement,
+the one without pins, each domain's flops are ordered in a serpentine across
+the level's shorter side and cut into chains of equal length. Stitching
+there lets the pin placer put each chain's ports near its ends and lets the
+full placement pull each chain together. The same step removes the RTL's tie
+on ``scan_out``. A segment never ends on the first stage of an ``iex_sync``
+or ``iex_reset_sync``, because that stage would then drive a port or a
+partition pin, and the crossing check fails on it. The stitch writes
+``scan_chains.txt`` into the level's build folder, and the scan shift
+simulation reads the chains from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - clock
+     - flops
+     - length
+   * - partition
+     - ``scan_in[5:0]`` to ``scan_out[5:0]``
+     - ``clk``
+     - 3,524
+     - 587 to 589
+   * - partition
+     - ``scan_in[6]`` to ``scan_out[6]``
+     - ``ring_clk``
+     - 126
+     - 126
+   * - top
+     - ``scan_in[9:0]`` to ``scan_out[9:0]``
+     - ``clk``
+     - 5,537 own, 14,096 in partitions
+     - 1,963 to 1,966
+   * - top
+     - ``scan_in[11:10]`` to ``scan_out[11:10]``
+     - ``ring_clk``
+     - 632 own, 504 in partitions
+     - 568
+
+At the top the partitions' chains are segments. Each top chain fills with
+partition segments up to an even share of its domain, and the top's own
+flops make up the rest in segments of up to 600. Chains 0 to 7 each hold
+three segments of one partition and about 200 top flops near it, chains 8
+and 9 hold top flops alone, chain 10 takes the four partitions' ring chains
+and chain 11 the top's ring registers.
+
+The core domain holds 19,633 flops and the ring domain 1,136, so ten core
+chains and two ring chains come to 1,966 and 568 flops at most. Eleven core
+chains and one ring chain would shorten the longest chain to 1,785 flops, a
+shift about 9% shorter. We keep ten and two, which the constraints already use,
+until test time is budgeted.
+
+``scan_en`` fans out to every scan flop and clock gate and gets its buffer
+tree from the placement's repair. The flow mode times it as an input at the
+start of the ``clk`` cycle, so that the tree meets the cycle and hold repair
+also sees the shift paths.

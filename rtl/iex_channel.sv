@@ -15,8 +15,8 @@ module iex_channel #(
   input  logic        test_mode,
   input  logic        scan_en,
   input  logic [1:0]  channel_id,
-  input  logic [4:0]  scan_in,
-  output logic [4:0]  scan_out,
+  input  logic [6:0]  scan_in,
+  output logic [6:0]  scan_out,
 
   input  logic [47:0] pix_tdata,
   input  logic        pix_tvalid,

@@ -57,11 +57,11 @@ name = "ring_out_*"
 output_ns = [0.0, 24.0]
 
 [[timing.port]]
-name = "scan_in[4]"
+name = "scan_in[6]"
 input_ns = [0.1, 24.0]
 
 [[timing.port]]
-name = "scan_out[4]"
+name = "scan_out[6]"
 output_ns = [0.0, 24.0]
 
 # Crossings

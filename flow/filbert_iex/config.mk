@@ -47,8 +47,16 @@ export TAPCELL_TCL = $(IEX_ROOT)/flow/scripts/rows.tcl
 export MACRO_PLACE_HALO = 4.8 3.78
 export PDN_TCL = $(IEX_ROOT)/flow/scripts/top_pdn.tcl
 export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(IEX_ROOT)/flow/scripts/scan_swap.tcl
 
 # Placement
+# Scan chains are stitched once the cells have places, before the pins do.
+# Each top chain joins the top's own segments and the partitions' chains.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(IEX_ROOT)/flow/scripts/scan_stitch.tcl
+export IEX_SCAN_CHAINS = clk 0-9 ring_clk 10-11
+export IEX_SCAN_MAX_LENGTH = 600
+export IEX_SCAN_PARTITIONS = iex_channel $(IEX_BUILD)/iex_channel/scan_chains.txt
+export IEX_SCAN_REPORT = $(IEX_BUILD)/filbert_iex/scan_chains.txt
 export PRE_IO_PLACEMENT_TCL = $(IEX_ROOT)/flow/scripts/top_pins.tcl
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
