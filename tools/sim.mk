@@ -53,3 +53,7 @@ sim-one: $(SIM_BIN)
 
 sim-poppy: $(SIM_FILES)
 	poppy sim -f $(SIM_FILES) --top filbert_iex_tb --seed $(SIM_SEED) --threads $(SIM_JOBS) $(TEST) +period_ns=$(SIM_PERIOD)
+
+# Four-state runs of the project's own checks: FILE_LIST, TOP, LOG
+# The run exits 1 on $error, $fatal or a failed assertion.
+check_sim = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(SIM_JOBS) > $(3) 2>&1

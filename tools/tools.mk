@@ -100,7 +100,30 @@ define route_eco
 	@grep -h "^worst slack\|^tns" $(7)
 endef
 
-ECO_SETUP_MARGIN ?= 0.0
-ECO_HOLD_MARGIN ?= 0.05
-ECO_CAP_MARGIN ?= 15
-ECO_SLEW_MARGIN ?= 10
+
+# level_parasitics: ODB, PARASITICS (estimated or extracted), SPEF, NETLIST
+define level_parasitics
+	@mkdir -p $(dir $(3))
+	@IEX_PARASITICS_ODB=$(1) IEX_PARASITICS=$(2) IEX_SPEF=$(3) IEX_NETLIST=$(4) IEX_LIBS="$(TOP_LIBS_slow)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -exit $(ROOT)/scripts/flat_timing.tcl > $(3).log 2>&1 \
+	|| { tail -20 $(3).log; exit 1; }
+	@tail -1 $(3).log
+endef
+
+# flat_timing: MODE, CORNER, TOP_NETLIST, TOP_SPEF, TOP_PARASITICS, TOP_TREE_BUILT, PARTITION_SPEF, SDC, REPORT
+define flat_timing
+	IEX_MODE=$(strip $(1)) IEX_CORNER=$(strip $(2)) \
+	IEX_LIBS="$(call corner_libs,$(strip $(2)),$(CHANNEL_MACROS) $(TOP_MACROS))" IEX_TOP=filbert_iex \
+	IEX_TOP_NETLIST=$(strip $(3)) IEX_TOP_SPEF=$(strip $(4)) IEX_TOP_PARASITICS=$(strip $(5)) \
+	IEX_TOP_TREE_BUILT=$(strip $(6)) IEX_PARTITION_NETLIST=$(CHANNEL_ECO)/6_final.v \
+	IEX_PARTITION_SPEF=$(strip $(7)) IEX_SDC_FILE=$(strip $(8)) IEX_REPORT=$(strip $(9)) \
+	$(LAYPNR) -exit $(ROOT)/scripts/flat_timing.tcl
+endef
+
+# check_targets: LEVEL, ODB, NETLIST, PENDING, and for a bad input CASE and CASE_ODB
+define check_targets
+	IEX_LEVEL=$(strip $(1)) IEX_ODB=$(strip $(2)) IEX_NETLIST=$(strip $(3)) IEX_PENDING=$(strip $(4)) \
+	IEX_LIBS=$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER_slow).lib \
+	$(if $(strip $(5)),IEX_CASE=$(strip $(5)) IEX_CASE_ODB=$(strip $(6))) \
+	$(LAYPNR) -exit $(ROOT)/scripts/check_targets.tcl
+endef
