@@ -27,7 +27,7 @@ CHANNEL_REGS = {"START_LINE": 0x03, "BACKGROUND": 0x04, "LINE_COUNT": 0x10,
 
 # Entry kinds of the .cfg file
 WRITE, PARAM, CHECK, BEAD, STATE_WORD, CLOSE_LINE = 1, 2, 3, 4, 5, 6
-PARAM_SEED, PARAM_SHIFT, PARAM_START, PARAM_LINES, PARAM_LEAD, PARAM_BEATS = range(6)
+PARAM_SEED, PARAM_SHIFT, PARAM_START, PARAM_LINES, PARAM_LEAD, PARAM_BEATS, PARAM_HOLD, PARAM_SKEW = range(8)
 
 # Configuration groups: before the core leaves reset, right after it,
 # at the end of the segment, and numbered groups for map actions
@@ -80,6 +80,8 @@ class Segment:
         self.shift = shift
         self.background = 0
         self.lead = None
+        self.output_hold = 0
+        self.skew = 0
         self.top = {}
         self.table = []
         self.table_valid = False
@@ -248,7 +250,8 @@ class Case:
         params = {PARAM_SEED: segment.seed, PARAM_SHIFT: segment.shift,
                   PARAM_START: segment.start_line, PARAM_LINES: lines,
                   PARAM_LEAD: 0xFFFF if segment.lead is None else segment.lead,
-                  PARAM_BEATS: len(set(e[0] for e in entries))}
+                  PARAM_BEATS: len(set(e[0] for e in entries)),
+                  PARAM_HOLD: segment.output_hold, PARAM_SKEW: segment.skew}
         for key, value in params.items():
             cfg.append((number, GROUP_RESET, PARAM, 0, key, 0, 0, value))
         for (channel, line, x), value in sorted(segment.beads.items()):

@@ -58,12 +58,21 @@ def fiducial_filter(q, r, min_m0):
         states = [state.copy()]
         closes = []
         skipped = 0
-        for entry in segment.table[:-1]:
+        previous = None
+
+        # Measurements reach the filter in the order in which their windows
+        # close, by last line and then by last word
+        def close(entry):
+            wx, wy = iex.fiducial_window(state, entry & 0x3FF, entry >> 10)
+            return iex.line_diff(wy + 7, segment.start_line), (wx + 7) >> 2
+
+        for entry in sorted(segment.table[:-1], key=close):
             xf, yf = entry & 0x3FF, entry >> 10
             wx, wy = iex.fiducial_window(filt.state, xf, yf)
             if wx < 0 or wx + 7 > 1023:
                 skipped += 1
                 continue
+            assert close(entry) == (iex.line_diff(wy + 7, segment.start_line), (wx + 7) >> 2)
 
             # The window may be placed with any recent state, and must
             # measure the same centroid with each
@@ -74,10 +83,23 @@ def fiducial_filter(q, r, min_m0):
                 centroids.add((m0, ox * m0 + mx, oy * m0 + my))
             assert len(centroids) == 1, "bead at %d, %d is cut by its window" % (xf, yf)
 
+            # Windows that close on one beat may reach the filter in either
+            # order, so they must be the same window
             m0, mx, my = iex.window_moments(pixels, wx, wy, segment.background)
+            if m0 >= min_m0:
+                assert previous is None or previous[0] != close(entry) or previous[1] == entry
+                previous = (close(entry), entry)
             if filt.measure(m0, mx, my, wx, wy, xf, yf):
                 states.append(filt.state.copy())
                 closes.append((wx + 7) << 12 | (wy + 7) & 0xFFF)
+
+        # A map that is not held back may be transformed with any state, so
+        # its records must not depend on it
+        if segment.lead is None:
+            every = list(range(len(states)))
+            candidates = [every for line in segment.lines for _ in line.beats()]
+            segment.checks += final_checks(states[-1], filt, skipped)
+            return states, candidates, closes
 
         # Beats of the line served by sweep n may use a state only after its
         # window closed (line c <= n + 1), and must use it once the map was
@@ -92,15 +114,80 @@ def fiducial_filter(q, r, min_m0):
                               if iex.line_diff(sweep + 1, c & 0xFFF) >= 0])
             candidates += [list(range(low, high + 1)) for _ in line.beats()]
 
-        final = states[-1]
-        segment.checks += [(0, TOP_REGS[name], 0xFFFFFFFF, value & 0xFFFFFFFF)
-                           for name, value in zip(("STATE_DX", "STATE_DY", "STATE_A", "STATE_B"),
-                                                  final.s)]
-        segment.checks += [(0, TOP_REGS["STATE_REF"], 0xFFF, final.ref),
-                           (0, TOP_REGS["UPDATES"], 0xFFFFFFFF, filt.rejected << 16 | filt.applied),
-                           (0, TOP_REGS["FID_SKIPPED"], 0xFFFFFFFF, skipped)]
+        segment.checks += final_checks(states[-1], filt, skipped)
         return states, candidates, closes
     return run
+
+
+def final_checks(final, filt, skipped):
+    checks = [(0, TOP_REGS[name], 0xFFFFFFFF, value & 0xFFFFFFFF)
+              for name, value in zip(("STATE_DX", "STATE_DY", "STATE_A", "STATE_B"), final.s)]
+    return checks + [(0, TOP_REGS["STATE_REF"], 0xFFF, final.ref),
+                     (0, TOP_REGS["UPDATES"], 0xFFFFFFFF, filt.rejected << 16 | filt.applied),
+                     (0, TOP_REGS["FID_SKIPPED"], 0xFFFFFFFF, skipped)]
+
+
+# Fiducial windows two at a time, with each pixel source 100 cycles behind
+# the one before. The map is not held back, so it can be transformed with
+# any state, and its records are made the same under every state.
+
+def skewed_windows(case):
+    seg = Segment(600, seed=0x5EED000C, shift=3)
+    seg.background = 511
+    seg.skew = 100
+    truth = State(px(0.35), px(-0.25), yaw_a(0.2), SCALE_1_0002, ref=600)
+    top_state(seg, px(0.15), px(-0.10), yaw_a(0.1), 0, ref=600)
+    q = (ONE >> 10, ONE >> 10, ONE >> 12, ONE >> 12)
+    seg.top.update({"Q_DX": q[0], "Q_DY": q[1], "Q_A": q[2], "Q_B": q[3], "KALMAN_EN": 1})
+
+    # The second window of each pair opens while the first is still open.
+    # Channel 1 is dim, so its row sums stay below 8,192, and one window
+    # ends on the last pixel of its line.
+    amplitude = (2000, 900, 1500, 2600)
+    for y, x_first, x_second in ((610, 200, 700), (626, 1019, 400), (642, 820, 90)):
+        seg.add_bead(x_first, y, truth, amplitude)
+        seg.add_bead(x_second, y + 6, truth, amplitude)
+    seg.table.append(((600 + 1000) & 0xFFF) << 10 | 512)
+    seg.table_valid = True
+    seg.top["FID_COUNT"] = len(seg.table)
+
+    flat_lines(seg, range(601, 660))
+    seg.filter = fiducial_filter(q, 0x4000, 0x40)
+    case.add(seg)
+    assert {v for e in seg.entries for record in e[4] for v in record} == {16000, iex.CODE_EMPTY}
+
+
+def flat_lines(segment, lines):
+    """Map lines of one cluster on a flat patch, which gives 16,000 under any state."""
+    for line in range(lines[0] - 4, lines[-1] + 4):
+        for x in range(509, 517):
+            for channel in range(4):
+                segment.beads[channel, line, x] = 1000
+    for y in lines:
+        segment.add_line(y, [16 * 512 + 2], spread)
+
+
+# Two windows that close on one beat (a table entry given twice) and a third
+# that closes on the next beat and is placed first, with the sources in step
+
+def windows_in_step(case):
+    seg = Segment(700, seed=0x5EED000D, shift=3)
+    seg.background = 511
+    truth = State(px(0.3), px(-0.2), yaw_a(0.2), 0, ref=700)
+    top_state(seg, px(0.1), px(-0.1), 0, 0, ref=700)
+    q = (ONE >> 10, ONE >> 10, ONE >> 12, ONE >> 12)
+    seg.top.update({"Q_DX": q[0], "Q_DY": q[1], "Q_A": q[2], "Q_B": q[3], "KALMAN_EN": 1})
+    for y in (712, 724):
+        seg.add_bead(407, y, truth, (2000, 900, 1500, 2600))
+        seg.add_bead(400, y, truth, (1000, 2500, 1800, 700))
+        seg.table.append(seg.table[-1])
+    seg.table.append(((700 + 1000) & 0xFFF) << 10 | 512)
+    seg.table_valid = True
+    seg.top["FID_COUNT"] = len(seg.table)
+    flat_lines(seg, range(701, 736))
+    seg.filter = fiducial_filter(q, 0x4000, 0x40)
+    case.add(seg)
+    assert {v for e in seg.entries for record in e[4] for v in record} == {16000, iex.CODE_EMPTY}
 
 
 def fiducial():
@@ -114,8 +201,9 @@ def fiducial():
     seg.top.update({"Q_DX": q[0], "Q_DY": q[1], "Q_A": q[2], "Q_B": q[3], "KALMAN_EN": 1})
 
     # Six beads on row 210 and two on row 212 keep all eight window slots
-    # open at once
-    amplitude = (2400, 1800, 3000, 1200)
+    # open at once. Channel 1 is the brightest, so its row sums lie between
+    # 16,384 and 24,575.
+    amplitude = (2400, 3000, 1800, 1200)
     for x in (150, 300, 450, 600, 750, 870):
         seg.add_bead(x, 210, truth, amplitude)
     for x in (225, 525):
@@ -134,6 +222,8 @@ def fiducial():
         seg.add_line(y, lattice(range(215)), spread)
     seg.filter = fiducial_filter(q, 0x4000, 0x40)
     case.add(seg)
+    skewed_windows(case)
+    windows_in_step(case)
     return case
 
 
@@ -187,6 +277,17 @@ def edges():
         seg.add_line(y, lattice(range(1, 255)), lambda i, x: 9)
     case.add(seg)
     assert reserved_in(seg, 0, 4) == 0
+
+    # Map lines of one beat, all sent at once, and the output held off at
+    # first, so that more line ends wait for the merger than the line-end
+    # queue holds
+    seg = Segment(2200, seed=0x5EED000B)
+    top_state(seg, px(0.125), px(0.25), ref=2210)
+    seg.output_hold = 4000
+    for y in range(2201, 2225):
+        seg.add_line(y, [64 * ((37 * y) % 250) + 20] + ([64 * 252 + 8] if y % 3 else []), spread)
+    case.add(seg)
+    assert all(len(line.beats()) == 1 for line in seg.lines)
     return case
 
 

@@ -317,6 +317,14 @@ module filbert_iex_tb;
         return;
       end
     end
+    ring_collect(node, addr, value);
+  endtask
+
+  task automatic ring_collect(int node, int addr, output logic [31:0] value);
+    logic [7:0] status;
+    logic [31:0] read_data;
+    bit returned;
+    value = 'x;
     for (int attempt = 0; attempt < 400; attempt++) begin
       ring_frame(node, OP_COLLECT, addr, 32'hA5A5_5A5A, status, read_data, returned);
       if (returned && !status[0]) fail("read collect not taken");
@@ -328,12 +336,59 @@ module filbert_iex_tb;
     fail($sformatf("ring read of node %0d address %02x never completed", node, addr));
   endtask
 
+  // Sends frames with gap idle cycles between them, without waiting for each
+  // to come round, and returns their status bytes in order
+  task automatic ring_burst(input logic [55:0] frames [], input int gap, output logic [7:0] status []);
+    logic [55:0] frame;
+    while (ring_busy) @(posedge ring_clk);
+    ring_busy = 1;
+    ring_frames.delete();
+    @(posedge ring_clk);
+    foreach (frames[f]) begin
+      for (int i = 0; i < 7; i++) begin
+        #(DRIVE_NS);
+        ring_in_valid = 1'b1;
+        ring_in_data = frames[f][8 * i +: 8];
+        @(posedge ring_clk);
+      end
+      for (int i = 0; i < gap; i++) begin
+        #(DRIVE_NS);
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'h00;
+        @(posedge ring_clk);
+      end
+    end
+    #(DRIVE_NS);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
+    for (int wait_cycles = 0; wait_cycles < 16 && ring_frames.size() < frames.size(); wait_cycles++) begin
+      @(posedge ring_clk);
+    end
+    status = new[frames.size()];
+    foreach (frames[f]) begin
+      status[f] = 8'h00;
+      if (ring_frames.size() == 0) begin
+        fail($sformatf("frame %0d of a burst did not come back", f));
+      end else begin
+        frame = ring_frames.pop_front();
+        if (frame[15:0] != frames[f][15:0]) fail($sformatf("frame %0d of a burst came back as %h", f, frame));
+        status[f] = frame[55:48];
+      end
+    end
+    ring_busy = 0;
+  endtask
+
+  function automatic logic [55:0] ring_word(int node, int op, int addr, logic [31:0] data);
+    return {8'h00, data, 8'(addr), 8'(node << 5 | op << 3)};
+  endfunction
+
   // Pixel sources
   int pixel_seed;
   int pixel_shift;
   int start_line;
   int line_limit;
   bit sources_on = 0;
+  int channel_skew = 0;
   int bead [int];
   longint watch_time [int];
 
@@ -515,6 +570,7 @@ module filbert_iex_tb;
   int state_index = 0;
   bit checking = 0;
   int ready_percent = 100;
+  longint output_hold_until = 0;
   longint state_first_time [STATES];
   int map_line_number = 0;
   longint line_first_time [4096];
@@ -614,7 +670,7 @@ module filbert_iex_tb;
       held_last = inten_tlast;
       if (inten_tvalid && inten_tready) check_beat();
     end
-    inten_tready <= random_below(100) < ready_percent;
+    inten_tready <= random_below(100) < ready_percent && cycle >= output_hold_until;
   end
 
   // Segments
@@ -667,6 +723,8 @@ module filbert_iex_tb;
     pixel_shift = param[segment][PARAM_SHIFT];
     start_line = param[segment][PARAM_START];
     line_limit = param[segment][PARAM_LINES];
+    output_hold_until = cycle + param[segment][PARAM_HOLD];
+    channel_skew = param[segment][PARAM_SKEW];
     sources_on = traffic;
     for (int line = 0; line < 4096; line++) last_pixel_count[line] = 0;
     bead.delete();
@@ -683,7 +741,10 @@ module filbert_iex_tb;
   endtask
 
   task automatic start_traffic(int segment);
-    for (int c = 0; c < 4; c++) source_restart[c] = 1;
+    for (int c = 0; c < 4; c++) begin
+      source_restart[c] = 1;
+      if (channel_skew != 0) source_hold[c] = cycle + channel_skew * c;
+    end
     sources_on = 1;
     fork
       map_run(segment);

@@ -16,6 +16,8 @@ package filbert_iex_tb_pkg;
   localparam int PARAM_LINES = 3;
   localparam int PARAM_LEAD  = 4;
   localparam int PARAM_BEATS = 5;
+  localparam int PARAM_HOLD  = 6;
+  localparam int PARAM_SKEW  = 7;
 
   localparam int GROUP_RESET = 0;
   localparam int GROUP_START = 1;

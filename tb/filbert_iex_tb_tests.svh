@@ -24,6 +24,8 @@ task automatic test_workload();
 endtask
 
 // Filter state seen over the ring while the fiducial stream runs
+bit filter_watched = 0;
+
 task automatic watch_filter(int segment);
   logic [31:0] count_first, count_second, dy;
   int low, high, matched;
@@ -39,6 +41,7 @@ task automatic watch_filter(int segment);
     for (int k = low; k <= high && k < state_count[segment]; k++) if (state_word[segment][k][1] == dy) matched = 1;
     if (!matched) fail($sformatf("STATE_DY %h matches no filter state from update %0d to %0d", dy, low, high));
   end
+  filter_watched = 1;
 endtask
 
 // A channel register written without an apply must not reach the core
@@ -48,25 +51,51 @@ task automatic background_unapplied();
   ring_write(2, CH_BACKGROUND, 32'hFFF);
 endtask
 
+// Every LOOP_LAST seen while the windows of a segment close
+logic [31:0] loop_seen [$];
+
+task automatic watch_loop(int segment);
+  logic [31:0] value;
+  loop_seen.delete();
+  while (current_segment == segment && out_beats < param[segment][PARAM_BEATS]) begin
+    ring_read(NODE_TOP, TOP_LOOP_LAST, value);
+    if (value != 0 && (loop_seen.size() == 0 || loop_seen[$] != value)) loop_seen.push_back(value);
+    repeat (100) @(posedge clk);
+  end
+endtask
+
+// Last pixel of window k of a segment in the earliest and the latest
+// channel, and -1 for both while a channel has not sent it
+function automatic void window_close(int segment, int k, output longint earliest, output longint latest);
+  int key;
+  key = (close_key[segment][k] & 'hFFF) << 10 | close_key[segment][k] >> 14;
+  earliest = watch_time[key];
+  latest = watch_time[key];
+  for (int c = 1; c < 4; c++) begin
+    if (watch_time[c << 22 | key] > latest) latest = watch_time[c << 22 | key];
+    if (watch_time[c << 22 | key] < earliest) earliest = watch_time[c << 22 | key];
+  end
+  if (earliest < 0) latest = -1;
+endfunction
+
 task automatic test_fiducial();
   logic [31:0] loop_last, loop_max;
-  longint bound, close_time;
+  longint bound, earliest, latest, skew;
+
+  // Full queues and all eight slots
   fork
     watch_filter(0);
     background_unapplied();
   join_none
-  run_segments(5000);
+  power_up(0);
+  wait_segment(0, 5000);
+  check_registers(0);
 
   // Bench's own bound: window close to the first record made with its update
   bound = 0;
   for (int k = 1; k <= close_count[0]; k++) begin
-    close_time = 0;
-    for (int c = 0; c < 4; c++) begin
-      int key;
-      key = c << 22 | (close_key[0][k] & 'hFFF) << 10 | close_key[0][k] >> 14;
-      if (watch_time[key] > close_time) close_time = watch_time[key];
-    end
-    if (k <= state_index && state_first_time[k] - close_time > bound) bound = state_first_time[k] - close_time;
+    window_close(0, k, earliest, latest);
+    if (k <= state_index && state_first_time[k] - latest > bound) bound = state_first_time[k] - latest;
   end
   ring_read(NODE_TOP, TOP_LOOP_LAST, loop_last);
   ring_read(NODE_TOP, TOP_LOOP_MAX, loop_max);
@@ -76,6 +105,37 @@ task automatic test_fiducial();
   if (loop_last > loop_max) fail("LOOP_LAST above LOOP_MAX");
   if (loop_max > bound) fail($sformatf("LOOP_MAX %0d above the bench's own bound %0d", loop_max, bound));
   $display("FIGURE fiducial_loop_cycles %0d", loop_max);
+
+  // Skewed sources. The loop starts at the earliest channel and needs the
+  // latest one's moments, so no update can be timed shorter than the skew.
+  wait (filter_watched);
+  write_group(1, GROUP_RESET);
+  enter_segment(1);
+  fork
+    watch_loop(1);
+  join_none
+  wait_segment(1, 5000);
+  check_registers(1);
+  skew = -1;
+  for (int k = 1; k <= close_count[1]; k++) begin
+    window_close(1, k, earliest, latest);
+    if (earliest < 0) fail($sformatf("last pixel of window %0d not seen", k));
+    else if (skew < 0 || latest - earliest < skew) skew = latest - earliest;
+  end
+  ring_read(NODE_TOP, TOP_LOOP_MAX, loop_max);
+  $display("skewed windows: %0d LOOP_LAST values seen, LOOP_MAX %0d, skew %0d cycles", loop_seen.size(), loop_max, skew);
+  if (loop_seen.size() < 2) fail($sformatf("only %0d loop times seen with skewed sources", loop_seen.size()));
+  foreach (loop_seen[i]) begin
+    if (loop_seen[i] <= skew) fail($sformatf("LOOP_LAST %0d not above the sources' skew of %0d cycles", loop_seen[i], skew));
+    if (loop_seen[i] > loop_max) fail($sformatf("LOOP_LAST %0d above LOOP_MAX %0d", loop_seen[i], loop_max));
+  end
+
+  // Sources in step, two windows closing on one beat and a third on the
+  // next: the filter state shows the order in which they were measured
+  write_group(2, GROUP_RESET);
+  enter_segment(2);
+  wait_segment(2, 5000);
+  check_registers(2);
 endtask
 
 // Back-pressure on every port, line blanking and one stalled channel
@@ -161,6 +221,8 @@ function automatic logic [7:0] frame_byte(int node, int op, int addr, logic [31:
 endfunction
 
 task automatic test_ring();
+  logic [55:0] frames [];
+  logic [7:0] statuses [];
   logic [7:0] status;
   logic [31:0] value, table_addr, read_data;
   logic [7:0] bytes [];
@@ -263,6 +325,25 @@ task automatic test_ring();
   ring_write(NODE_TOP, TOP_CTRL, 32'h8);
   expect_register(NODE_TOP, TOP_STATUS, 32'h2, 32'h0, "table_valid cleared");
 
+  // A STATUS read sent right behind a clear of table_valid reaches the core
+  // after the clear
+  for (int gap = 1; gap <= 4; gap++) begin
+    ring_write(NODE_TOP, TOP_CTRL, 32'h4);
+    expect_register(NODE_TOP, TOP_STATUS, 32'h2, 32'h2, "table_valid set");
+    frames = new[2];
+    frames[0] = ring_word(NODE_TOP, OP_WRITE, TOP_CTRL, 32'h8);
+    frames[1] = ring_word(NODE_TOP, OP_READ, TOP_STATUS, 32'h0);
+    ring_burst(frames, gap, statuses);
+    if (!statuses[0][0] || !statuses[1][0]) begin
+      fail($sformatf("clear and STATUS read %0d cycles apart: taken %b %b", gap, statuses[0][0], statuses[1][0]));
+    end else begin
+      ring_collect(NODE_TOP, TOP_STATUS, value);
+      if ((value & 32'hFFFF_FFFB) != 32'h1) begin
+        fail($sformatf("STATUS read %0d cycles behind a table_valid clear is %h, expected ready and table_valid low", gap, value));
+      end
+    end
+  end
+
   // A core reset that starts in each byte of a table write (R3)
   for (int offset = 0; offset < 7; offset++) begin
     wait_ready();
@@ -272,6 +353,35 @@ task automatic test_ring();
     expect_register(NODE_TOP, TOP_TABLE_ADDR, 32'hFF, table_addr + status[0],
                     $sformatf("table address after a core reset in byte %0d (taken %0d)", offset, status[0]));
     expect_register(NODE_TOP, TOP_STATUS, 32'h2, 32'h0, "table_valid after a core reset");
+  end
+
+  // Frames that arrive in each ring cycle around the end of a core reset. A
+  // STATUS read returns no stale value (the read before the reset leaves
+  // STATE_DX in the node, which has bits that STATUS never sets), and a
+  // write right behind it that sets table_valid acts once taken.
+  for (int offset = 0; offset < 16; offset++) begin
+    ring_read(NODE_TOP, TOP_STATE_DX, value);
+    if ((value & 32'hFFFF_FFF8) == 0) fail($sformatf("STATE_DX %h cannot mark a stale read", value));
+    @(posedge ring_clk);
+    #(random_below(30000) / 1000.0);
+    fork
+      pulse_core_reset(160.0);
+    join_none
+    repeat (offset) @(posedge ring_clk);
+    frames = new[2];
+    frames[0] = ring_word(NODE_TOP, OP_READ, TOP_STATUS, 32'h0);
+    frames[1] = ring_word(NODE_TOP, OP_WRITE, TOP_CTRL, 32'h4);
+    ring_burst(frames, 1, statuses);
+    if (statuses[0][0]) begin
+      ring_collect(NODE_TOP, TOP_STATUS, value);
+      if ((value & 32'hFFFF_FFF8) != 0) begin
+        fail($sformatf("STATUS read %0d ring cycles after a core reset started is %h", offset, value));
+      end
+    end
+    if (!statuses[1][0]) ring_write(NODE_TOP, TOP_CTRL, 32'h4);
+    wait_ready();
+    expect_register(NODE_TOP, TOP_STATUS, 32'h2, 32'h2,
+                    $sformatf("table_valid set %0d ring cycles after a core reset started (taken %0d)", offset, statuses[1][0]));
   end
 
   // During a ring reset nothing comes back; afterwards the registers are at
