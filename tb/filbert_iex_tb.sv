@@ -226,11 +226,18 @@ module filbert_iex_tb;
 
   bit ring_trace = 0;
 
+  // A netlist from a random start state holds whatever its reset registers
+  // start with until their first clock edge, since a simulator sees an
+  // asynchronous reset only on its edge. The check on ring_out_valid in
+  // reset therefore starts at the third ring_clk edge.
+  int ring_edges = 0;
+
   always @(posedge ring_clk) begin
+    if (ring_edges < 3) ring_edges++;
     if (ring_trace && (ring_in_valid || ring_out_valid)) begin
       $display("[%0t] ring in %b %02x out %b %02x", $time, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data);
     end
-    if (!ring_rst_n && ring_out_valid) fail("ring_out_valid high during the ring reset");
+    if (!ring_rst_n && ring_out_valid && ring_edges >= 3) fail("ring_out_valid high during the ring reset");
     if (ring_out_valid) begin
       if (ring_rx_count < 7) ring_rx[ring_rx_count] = ring_out_data;
       ring_rx_count++;
