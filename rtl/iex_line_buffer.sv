@@ -215,19 +215,21 @@ module iex_line_buffer (
   // The capture registers stand under the bank pins, up to 1.4 mm from the
   // lanes, so the row select gets a register of its own at the far end of
   // those wires rather than sharing a cycle with the lanes' window select.
-  logic                  row_load;
-  logic                  row_clock;
-  logic [BANKS-1:0]      row_banks;
-  logic [ROWS-1:0][47:0] row_current;
+  // Each row keeps its own copy of the bank select, since one copy driving
+  // all 192 select gates missed setup at sign-off.
+  logic                       row_load;
+  logic                       row_clock;
+  logic [ROWS-1:0][BANKS-1:0] row_banks;
+  logic [ROWS-1:0][47:0]      row_current;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_load <= 1'b0;
-      row_banks <= BANKS'(1);
+      row_banks <= {ROWS{BANKS'(1)}};
     end else begin
       row_load <= capture_new;
       if (capture_new) begin
-        row_banks <= capture_rows;
+        row_banks <= {ROWS{capture_rows}};
       end
     end
   end
@@ -245,7 +247,7 @@ module iex_line_buffer (
 
   always_ff @(posedge row_clock) begin
     for (int row = 0; row < ROWS; row++) begin
-      row_current[row] <= row_word(row_banks, row, capture);
+      row_current[row] <= row_word(row_banks[row], row, capture);
       history[row] <= row_current[row][47:12];
     end
   end
