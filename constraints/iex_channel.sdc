@@ -118,3 +118,14 @@ set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks 
 # Hold between the two unrelated clocks has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Layout slew bound
+# The flow's repairs read nominal wires, and sign-off reads the slow corner
+# with 1.12 times their capacitance. Gates left on long wires with 1.2 to
+# 1.6 ns slews, such as an inv_1 driving 251 fF of bank write data, then
+# came out 0.3 ns slower at sign-off, so the flow keeps every slew under
+# 0.75 ns and buffers such wires.
+if {$iex_mode eq "flow"} {
+    set_max_transition 0.75 [current_design]
+}
+

@@ -91,8 +91,9 @@ set die_width [expr {([$die xMax] - [$die xMin]) / $dbu}]
 set die_height [expr {([$die yMax] - [$die yMin]) / $dbu}]
 set core_area [expr {([$core xMax] - [$core xMin]) * ([$core yMax] - [$core yMin]) / $dbu / $dbu}]
 
-# Starting utilization: cells and macros as synthesized, over the core the
-# level may fill (at the top, the core less its partitions)
+# Starting utilization: cells and macros as synthesized, each flop at its
+# scan twin's area, over the core the level may fill (at the top, the core
+# less its partitions)
 set channel [open $netlist r]
 set text [read $channel]
 close $channel
@@ -103,6 +104,10 @@ foreach {match master} [regexp -all -inline -line {^\s*([A-Za-z_][A-Za-z0-9_$]*)
 set own_area 0.0
 dict for {master count} $counts {
     set cell [[ord::get_db] findMaster $master]
+    set twin [[ord::get_db] findMaster [regsub {^sg13g2_df} $master sg13g2_sdf]]
+    if {$twin ne "NULL"} {
+        set cell $twin
+    }
     if {$cell ne "NULL" && $master ne "iex_channel"} {
         set own_area [expr {$own_area + $count * [$cell getWidth] * [$cell getHeight] / $dbu / $dbu}]
     }

@@ -33,7 +33,10 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
+    set spef [file rootname $::env(IEX_ODB)].advance_$corner.spef
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }

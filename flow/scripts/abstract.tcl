@@ -21,7 +21,10 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 if {$::env(IEX_ROUTED)} {
+    set spef [file join $views $::env(DESIGN_NAME)_$corner.spef]
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }

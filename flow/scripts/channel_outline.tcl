@@ -11,13 +11,20 @@ if {[info exists ::env(DIE_AREA)] && $::env(DIE_AREA) ne ""} {
     return
 }
 
-# Cell and macro area as synthesized
+# Cell and macro area as synthesized, with scan
 set cell_area 0.0
 set macro_area 0.0
 set bank_height 0.0
 set bank_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+
+    # Flops count at their scan twin's area, since scan_swap.tcl swaps them
+    # in after the floorplan
+    set twin [[ord::get_db] findMaster [regsub {^sg13g2_df} [$master getName] sg13g2_sdf]]
+    if {$twin ne "NULL" && $twin ne $master} {
+        set master $twin
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]

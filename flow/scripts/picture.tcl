@@ -1,4 +1,4 @@
-# Picture of a placed level
+# Picture of a level's cells and macros
 
 read_lef $::env(IEX_TECH_LEF)
 read_lef $::env(IEX_CELL_LEF)

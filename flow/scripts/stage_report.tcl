@@ -13,7 +13,10 @@ read_sdc $::env(IEX_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set routed [expr {[info exists ::env(IEX_ROUTED)] && $::env(IEX_ROUTED)}]
 if {$routed} {
+    set spef [file rootname $::env(IEX_ODB)].report.spef
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }

@@ -18,6 +18,12 @@ set partitions {}
 set fifo_height 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+
+    # Flops at their scan twin's area, as in the partition's outline
+    set twin [[ord::get_db] findMaster [regsub {^sg13g2_df} [$master getName] sg13g2_sdf]]
+    if {$twin ne "NULL" && $twin ne $master} {
+        set master $twin
+    }
     set width [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
     if {[$master getName] eq "iex_channel"} {
