@@ -57,7 +57,7 @@ CHANNEL_ROUTED := 1
 
 # Layout scripts: each level's own, and those that both share
 FLOW_SCRIPTS := $(sort $(wildcard $(ROOT)/flow/scripts/*.tcl))
-SHARED_SCRIPTS := $(filter-out %/abstract.tcl %/export_def.tcl %/stage_report.tcl %/picture.tcl,\
+SHARED_SCRIPTS := $(filter-out %/abstract.tcl %/export_def.tcl %/stage_report.tcl,\
     $(filter-out $(ROOT)/flow/scripts/channel_% $(ROOT)/flow/scripts/top_%,$(FLOW_SCRIPTS)))
 CHANNEL_SCRIPTS := $(filter $(ROOT)/flow/scripts/channel_%,$(FLOW_SCRIPTS)) $(SHARED_SCRIPTS)
 TOP_SCRIPTS := $(filter $(ROOT)/flow/scripts/top_%,$(FLOW_SCRIPTS)) $(SHARED_SCRIPTS)
@@ -154,10 +154,26 @@ $(CHANNEL_RESULTS)/5_2_route.odb: $(STAMPS)/route-channel.sum
 # variant of its own, from which fill, the final report and the GDS follow.
 CHANNEL_ECO := $(CHANNEL_DIR)/results/ihp-sg13g2/iex_channel/eco
 
+# Margins of the route ECO at both levels
+# The extraction rules are nominal and sign-off reads the slow corner at
+# 1.12 times their capacitance, so load and slew keep 15% and 10% in hand.
+# The ECO's nominal reading of setup came out up to 0.05 ns better than the
+# stage report's, with both corners loaded, so setup keeps that much.
+ECO_SETUP_MARGIN := 0.05
+ECO_HOLD_MARGIN := 0.05
+ECO_CAP_MARGIN := 15
+ECO_SLEW_MARGIN := 10
+ECO_SETTINGS := $(OUT)/stamps/eco-settings.txt
+
+$(ECO_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SLEW_MARGIN)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
 eco-channel: $(CHANNEL_ECO)/5_2_route.odb
 
 $(STAMPS)/eco-channel.sum: $(CHANNEL_RESULTS)/5_2_route.odb tools/route_eco.tcl tools/tools.mk \
-        constraints/iex_channel.sdc $(LIB)/dont_use.txt FORCE
+        constraints/iex_channel.sdc $(LIB)/dont_use.txt $(ECO_SETTINGS) FORCE
 	$(content_stamp)
 
 $(CHANNEL_ECO)/5_2_route.odb: $(STAMPS)/eco-channel.sum
@@ -252,7 +268,7 @@ TOP_ECO := $(TOP_DIR)/results/ihp-sg13g2/filbert_iex/eco
 eco-top: $(TOP_ECO)/5_2_route.odb
 
 $(STAMPS)/eco-top.sum: $(TOP_RESULTS)/5_2_route.odb tools/route_eco.tcl tools/tools.mk \
-        constraints/filbert_iex.sdc $(LIB)/dont_use.txt $(CHANNEL_VIEW_FILES) FORCE
+        constraints/filbert_iex.sdc $(LIB)/dont_use.txt $(CHANNEL_VIEW_FILES) $(ECO_SETTINGS) FORCE
 	$(content_stamp)
 
 $(TOP_ECO)/5_2_route.odb: $(STAMPS)/eco-top.sum
@@ -302,11 +318,12 @@ $(TOP_DIR)/units/units.txt: $(STAMPS)/synth-top.sum scripts/unit_counts.py
 
 # Disallowed instances in every netlist and layout built so far
 CELL_CHECK_INPUTS := $(CHANNEL_NETLIST) $(CHANNEL_DIR)/place.def $(CHANNEL_DIR)/place.v \
-    $(TOP_NETLIST) $(TOP_DIR)/place.def $(TOP_DIR)/place.v
+    $(CHANNEL_DIR)/final.def $(CHANNEL_DIR)/final.v $(CHANNEL_DIR)/final.gds \
+    $(TOP_NETLIST) $(TOP_DIR)/place.def $(TOP_DIR)/place.v \
+    $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.gds
 
 check-cells: $(LIB)/approved.txt $(CELL_CHECK_INPUTS)
-	$(PYTHON) scripts/check_cells.py --approved $(LIB)/approved.txt $(CELL_CHECK_INPUTS) \
-	    $(wildcard $(CHANNEL_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds)
+	$(PYTHON) scripts/check_cells.py --approved $(LIB)/approved.txt $(CELL_CHECK_INPUTS)
 
 # The check must fail on each of these
 CELL_CASES := tests/cases/latch_netlist.v tests/cases/nand4_layout.def $(OUT)/cases/nand4_layout.gds
@@ -359,12 +376,12 @@ check-sram-advance-cases: $(CHANNEL_RESULTS)/4_cts.odb
 # as a black box at the top
 equiv: equiv-channel equiv-top
 
-equiv-channel: $(CHANNEL_DIR)/place.def
-	$(call equivalence,$(CHANNEL_DIR)/equiv,iex_channel,$(CHANNEL_DIR)/place.v,$(CHANNEL_DIR)/synth/stages,,\
+equiv-channel: $(CHANNEL_DIR)/final.def
+	$(call equivalence,$(CHANNEL_DIR)/equiv,iex_channel,$(CHANNEL_DIR)/final.v,$(CHANNEL_DIR)/synth/stages,,\
 	    $(CHANNEL_LIBS_slow))
 
-equiv-top: $(TOP_DIR)/place.def
-	$(call equivalence,$(TOP_DIR)/equiv,filbert_iex,$(TOP_DIR)/place.v,$(TOP_DIR)/synth/stages,iex_channel,\
+equiv-top: $(TOP_DIR)/final.def
+	$(call equivalence,$(TOP_DIR)/equiv,filbert_iex,$(TOP_DIR)/final.v,$(TOP_DIR)/synth/stages,iex_channel,\
 	    $(call corner_libs,slow,$(TOP_MACROS)))
 
 # Early sign-off of both placed levels
@@ -372,28 +389,36 @@ early: $(CHANNEL_DIR)/place.def $(TOP_DIR)/place.def
 	signoff run signoff/iex_channel.toml --early $(CHANNEL_DIR)/place.def -D build=$(BUILD)
 	signoff run signoff/filbert_iex.toml --early $(TOP_DIR)/place.def -D build=$(BUILD)
 
-# Layout pictures of the placed levels, kept in runs/
-PICTURE_RESOLUTION_channel := 3.4
-PICTURE_RESOLUTION_top := 4.0
+# Layout pictures, kept in runs/
+# Cell density of each final level, and of the top as placed, with the
+# registers of the main units tinted (only registers keep their unit's name
+# in the flat netlists)
+CHANNEL_UNITS_TINT := gen_lane[0]=220,40,40 gen_lane[1]=240,140,0 u_line_buffer=30,90,220 \
+    u_fiducial_centroid=30,170,60 u_position_queue=150,60,200 u_pixel_in=0,190,200 u_ring_node=200,200,0
+TOP_UNITS_TINT := u_kalman=240,140,0 u_fiducial_scheduler=30,170,60 u_transform=220,40,40 u_merger=150,60,200
+TOP_PICTURE_LEFS := $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(CHANNEL_VIEWS)/iex_channel.lef
 
-pictures: runs/iex_channel_place.png runs/filbert_iex_place.png
-
-runs/iex_channel_place.png: $(CHANNEL_DIR)/place.def flow/scripts/picture.tcl
-	$(call picture,$<,$(call macro_lefs,$(CHANNEL_MACROS)),$(PICTURE_RESOLUTION_channel),$@)
-
-runs/filbert_iex_place.png: $(TOP_DIR)/place.def flow/scripts/picture.tcl
-	$(call picture,$<,$(call macro_lefs,$(TOP_MACROS)) $(CHANNEL_VIEWS)/iex_channel.lef,$(PICTURE_RESOLUTION_top),$@)
-
-# picture: DEF, MACRO_LEFS, UM_PER_PIXEL, PNG
-define picture
-	QT_QPA_PLATFORM=offscreen IEX_TECH_LEF=$(TECH_LEF) IEX_CELL_LEF=$(CELL_LEF) IEX_MACRO_LEFS="$(2)" \
-	IEX_DEF=$(1) IEX_RESOLUTION=$(3) IEX_PICTURE=$(4) openroad -exit -no_init $(ROOT)/flow/scripts/picture.tcl \
-	    > $(OUT)/$(notdir $(4)).log 2>&1 || { tail -20 $(OUT)/$(notdir $(4)).log; exit 1; }
+# density_map: DEF, PNG, LEFS, UNITS, OPTIONS
+define density_map
+	$(PYTHON) scripts/density_map.py $(1) $(2) $(5) $(foreach lef,$(3),--lef $(lef)) \
+	    $(foreach unit,$(4),--unit '$(unit)')
 endef
 
-# Continuous integration: both levels from a clean build to placement, their
-# checks, early sign-off and equivalence, each step timed
-CI_STEPS := lib place-channel abstract-channel check-sram-advance-cases place-top check-cells check-floorplan early equiv
+pictures: runs/iex_channel_layout.png runs/filbert_iex_layout.png runs/filbert_iex_density.png
+
+runs/iex_channel_layout.png: $(CHANNEL_DIR)/final.def scripts/density_map.py
+	$(call density_map,$<,$@,$(CELL_LEF) $(call macro_lefs,$(CHANNEL_MACROS)),$(CHANNEL_UNITS_TINT),--bin 8)
+
+runs/filbert_iex_layout.png: $(TOP_DIR)/final.def scripts/density_map.py
+	$(call density_map,$<,$@,$(TOP_PICTURE_LEFS),$(TOP_UNITS_TINT),--bin 16)
+
+runs/filbert_iex_density.png: $(TOP_DIR)/place.def scripts/density_map.py
+	$(call density_map,$<,$@,$(TOP_PICTURE_LEFS),$(TOP_UNITS_TINT),--bin 10 --crop)
+
+# Continuous integration: both levels from a clean build to GDS, their
+# checks, early sign-off and equivalence of the final netlists, each step timed
+CI_STEPS := lib final-channel abstract-channel check-sram-advance-cases final-top check-cells check-floorplan \
+    check-targets check-targets-cases scan-shift scan-shift-cases xcheck xcheck-cases early equiv
 
 ci-flow:
 	rm -rf $(OUT)/lib $(OUT)/stamps $(OUT)/cases $(CHANNEL_DIR) $(TOP_DIR)
@@ -406,6 +431,11 @@ ci-flow:
 
 clean:
 	rm -rf $(OUT)/lib $(OUT)/stamps $(OUT)/cases $(CHANNEL_DIR) $(TOP_DIR)
+
+# Project checks: four-state reset check, scan shift, flat timing and the
+# targets that sign-off does not measure
+include checks/checks.mk
+include checks/targets.mk
 
 # Sign-off runs and the test command
 include signoff/signoff.mk

@@ -61,8 +61,10 @@ Plan review
      - medium
      - In ``test_mode`` they pass the reset pin through; no chain ends on a
        synchronizer's first stage.
-     - scan shift simulation through every chain on the routed netlists (not
-       in place yet)
+     - scan shift simulation through every chain of the stitched netlists
+       with ``test_mode`` passing the resets through (``make scan-shift``):
+       all seven partition chains on the routed netlist and all twelve top
+       chains pass; it fails with ``test_mode`` low and on a broken link
    * - R6
      - The 4,096-line wrap of y steps yaw and scale.
      - high
@@ -89,19 +91,29 @@ Plan review
      - Boundaries registered once, on the partition side; narrow channels;
        flop budgets of about 2,600 a partition and 2,800 at the top.
      - first synthesis counts by unit (runs/first-synthesis.rst): 3,371 flops
-       a partition and 6,155 at the top, a die of 8.18 mm2; still open, listed
-       in signoff/pending
+       a partition and 6,155 at the top. The die at RTL freeze, from 62%
+       starting utilization with every flop at its scan twin's area, is
+       3154.56 x 2744.28 um (8.657 mm2). Open, listed in signoff/pending
    * - R10
      - The spine's west end is overfull with the FIFO centred.
      - medium
      - The Kalman filter sits at the east end.
-     - placement density map of the top (not in place yet)
+     - placement density map of the top (``runs/filbert_iex_density.png``,
+       ``make pictures``). Open: the placer puts the filter's registers at
+       the west end and the scheduler's at the east end. Regions holding them
+       where the floorplan wants them cost 1.8 ns of placed setup and were
+       dropped (runs/top-route.rst)
    * - R11
      - An SRAM clock advance of 0.6 ns misses the macros' input hold.
      - medium
      - Advance of 0.85 to 1.2 ns at slow and at least 0.37 ns at fast,
        measured by a project script that fails outside the window.
-     - clock-advance script at both corners (not in place yet)
+     - clock-advance script at both corners (``make check-sram-advance``) and
+       the hold-buffer share (``make check-targets``). On the routed
+       partition the advance is 0.73 to 1.73 ns at the slow corner and down
+       to 0.31 ns at the fast one, since the registers that talk to a bank
+       end up clocked up to 0.67 ns apart; open, listed in signoff/pending.
+       Hold buffers are 0.72% of the partition's cell area
    * - R12
      - A two-cycle sweep start costs a bubble every two lines.
      - medium

@@ -556,6 +556,45 @@ The die is then 6.96 mm2 at 1.194:1. Note that the 7.0 mm2 cap leaves only
 0.04 mm2. An earlier outline with 7.6 um margins round each partition came
 to 7.05 mm2, which is why the margins are now one row and two sites.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit caa0cf1 (the design of d6e5549 with the scan
+ports widened). The scan flops are swapped in after the floorplan, so the
+outline counts every flop at its scan twin's area (``sg13g2_sdfrbpq_1`` is
+63.5 um2 against 49.0 um2 for ``sg13g2_dfrbpq_1``). With the netlists of that
+commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells, scan flops counted (um2)
+     - macros (um2)
+     - core (um)
+     - die (um)
+     - die area (um2)
+   * - partition
+     - 577,812
+     - 465,903
+     - 1567.68 x 1073.52
+     - 1569.60 x 1081.08
+     - 1,696,863
+   * - top
+     - 726,284
+     - 434,555
+     - spine 582.12 high
+     - 3154.56 x 2744.28
+     - 8,656,996
+
+The die is 8.66 mm2 at 1.150:1, against the 7.0 mm2 of the specification.
+The partitions carry about 48,600 cells after layout and the top 58,000, against
+the 27,000 and 24,000 planned; the lanes, the centroid unit and the fiducial
+scheduler are the largest (runs/first-synthesis.rst). These figures are the
+die-area goals of sign-off (``die_area_um2`` in ``signoff/*.toml``) and stand
+in ``DIE_AREA`` and ``CORE_AREA`` of each ``config.mk``. The 7.0 mm2 cap is
+missed and listed in ``signoff/pending``.
+
 Partition
 ~~~~~~~~~
 

@@ -17,3 +17,9 @@ sram-advance-first,iex_channel,RTL 43f6149,4_cts,-0.094,-0.41,0.062,,,569188,clo
 sram-advance-rtl,iex_channel,RTL 25ac782,4_cts,-0.255,-1.72,-0.003,,,556293,clock-tree-and-global-route.rst
 grt-metal3-0.5,iex_channel,RTL 43f6149,5_1_grt,,,,4458 tracks on 1330 edges,,,clock-tree-and-global-route.rst
 grt-metal3-0.3,iex_channel,RTL 25ac782,5_1_grt,-0.760,-0.8,,2194 tracks on 1268 edges,,,clock-tree-and-global-route.rst
+first-route,iex_channel,RTL 893665e,6_final,-0.899,,0.041,1268 edges over adjusted capacity,0,,partition-route.rst
+row-register-eco,iex_channel,RTL d6e5549 without scan,6_final,0.094,0.00,0.066,,0,,partition-route.rst
+scan-whole-signoff,iex_channel,RTL caa0cf1,sign-off,-0.156,,0.109,,0,643216,partition-route.rst
+scan-slew-bound,iex_channel,RTL caa0cf1,sign-off,-0.055,,0.112,,0,,partition-route.rst
+row-select-copies,iex_channel,RTL a951a4d,sign-off,0.046,,0.103,,0,656562,partition-route.rst
+last-route,filbert_iex,RTL a951a4d,6_final,-2.014,-93.25,0.051,5401 edges over adjusted capacity at global route,0,877255,top-route.rst

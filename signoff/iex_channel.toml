@@ -101,3 +101,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL ties scan_out low"
+
+# Die area fixed at RTL freeze (doc/plan.rst, Floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 1696864

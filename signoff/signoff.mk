@@ -2,9 +2,10 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 12
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+# Coverage runs from RTL freeze on
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 
-.PHONY: test bench-signoff cases-check
+.PHONY: test bench-signoff cases-check signoff signoff-channel signoff-top
 
 # Committed cases must be exactly what the model writes
 cases-check: model-cases
@@ -12,9 +13,30 @@ cases-check: model-cases
 
 bench-signoff:
 	$(SIGNOFF) run signoff/filbert_iex.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(OUT)/signoff/filbert_iex.function
-	$(SIGNOFF) run signoff/iex_channel.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(OUT)/signoff/iex_channel.function
+	$(SIGNOFF) run signoff/iex_channel.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(OUT)/signoff/iex_channel.function
 
 # The summary line is reached only when every step passed, since make stops
 # at the first failure
 test: cases-check bench-signoff ci-flow check-cells-cases check-floorplan-cases
 	@echo "make test: 5 passed, 0 failed"
+
+# Whole sign-off
+# Every level from a clean build to GDS, the sign-off command on each level,
+# the partition first, and the project's own checks. Every step runs, and
+# the target fails at the end if any of them failed.
+SIGNOFF_STEPS := final-channel abstract-channel final-top signoff-channel signoff-top \
+    check-cells check-targets check-sram-advance flat-timing scan-shift xcheck
+
+signoff:
+	rm -rf $(OUT)/lib $(OUT)/stamps $(OUT)/cases $(CHANNEL_DIR) $(TOP_DIR)
+	@failed=; for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-channel:
+	$(SIGNOFF) run signoff/iex_channel.toml -j $(SIGNOFF_CORES) --out $(OUT)/signoff/iex_channel
+
+signoff-top:
+	$(SIGNOFF) run signoff/filbert_iex.toml -j $(SIGNOFF_CORES) --out $(OUT)/signoff/filbert_iex

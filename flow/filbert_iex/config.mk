@@ -33,6 +33,10 @@ export DONT_USE_CELLS = $(file < $(IEX_BUILD)/lib/dont_use.txt)
 # The die follows from the partitions' outline, the channel between them and
 # a spine sized for the top's own starting utilization.
 export PRE_FLOORPLAN_TCL = $(IEX_ROOT)/flow/scripts/top_outline.tcl
+# Outline fixed at RTL freeze (commit caa0cf1), from the partition's
+# outline, 15 um channels and a spine at 62% starting utilization
+export DIE_AREA = 0 0 3154.56 2744.28
+export CORE_AREA = 0.96 3.78 3153.60 2740.50
 export IEX_UTILIZATION = 62
 export IEX_CHANNEL_WIDTH = 15
 export IEX_FIFO_CHANNEL = 150

@@ -26,6 +26,10 @@ export DONT_USE_CELLS = $(file < $(IEX_BUILD)/lib/dont_use.txt)
 # The outline follows from the starting utilization, and the height to width
 # ratio is the one at which the die of the top comes out 1.2:1.
 export PRE_FLOORPLAN_TCL = $(IEX_ROOT)/flow/scripts/channel_outline.tcl
+# Outline fixed at RTL freeze (commit caa0cf1) from 62% starting
+# utilization, each flop at its scan twin's area
+export DIE_AREA = 0 0 1569.60 1081.08
+export CORE_AREA = 0.96 3.78 1568.64 1077.30
 export IEX_UTILIZATION = 62
 export IEX_ASPECT = 0.685
 export IEX_BANK_CHANNEL_MIN = 40

@@ -9,7 +9,7 @@ color. It is built in IHP SG13G2 at 155 MHz on the product's approved cell
 list, as one channel partition (`iex_channel`) hardened once and placed four
 times under the top level (`filbert_iex`).
 
-![Top level after placement](runs/filbert_iex_place.png)
+![Partition layout, cells and banks](runs/iex_channel_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review record is
@@ -17,56 +17,74 @@ are in [doc/interface.rst](doc/interface.rst), and the review record is
 
 ## Targets and results
 
-Each figure names its run; runs/ holds their records. Placement figures come
-from the RTL at commit fc812ba, cell counts after the area changes and bench
-figures from commit 02691d5. Nothing is signed off yet.
+Each figure names its run; runs/ holds their records. RTL is frozen at
+commit caa0cf1, and commit a951a4d added one change after freeze (a copy of
+the bank select for each row, from a sign-off slack report). Layout figures
+come from the flow of commit 297b048 (RTL a951a4d) unless a row names
+another commit. Nothing is signed off yet.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 6.45 ns | placed WNS +0.014 ns (partition), +0.135 ns (top); no clock tree or routing yet | `runs/placement-repair.rst` |
+| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 6.45 ns | partition at sign-off: setup +0.046 ns, hold +0.103 ns (fast corner); top, flow's report on extracted wires: setup -2.014 ns, hold +0.051 ns (listed in `signoff/pending`) | `signoff run --only slack,electrical,clocks`, `runs/partition-route.rst` |
 | throughput, sustained workload | 2,000 records per 1,000 cycles | 2,000 | bench `+test=workload` |
-| end to end, last pixel of a line to its last record | 320 cycles | 270 | bench `+test=workload` |
+| end to end, last pixel of a line to its last record | 320 cycles | 271 | bench `+test=workload` |
 | fiducial loop | 160 cycles | 122 | bench `+test=fiducial` |
-| planned size | about 132,000 cells | 198,626 cells (4 x 39,407 + 40,998) | `runs/area-reduction.rst` |
-| die | within 7.0 mm2, about 1.2:1, 62% start | 8.18 mm2, 3074.88 x 2661.12 um, 1.155:1 | `runs/synthesis-settings.rst` |
-| instances outside the approved list | none | none in any netlist or placed DEF | `make check-cells` |
-| static IR drop (2.0% partition, 1.0% top) | | not run | |
-| hold, hold buffers under 2% of cell area | | partition after the tree: hold -0.003 ns; the repair at global route adds 1,574 buffers (1.2% of area) | `runs/clock-tree-and-global-route.rst` |
-| DRC, LVS, antennas | | not run (not routed) | |
+| planned size | about 132,000 cells | synthesis 38,919 a partition; after layout 48,581 a partition and 58,022 at the top | partition sign-off `size`, `make final-top` |
+| die | within 7.0 mm2, about 1.2:1, 62% start | 8.657 mm2, 3154.56 x 2744.28 um, 1.150:1, fixed at RTL freeze with scan flops counted (listed in `signoff/pending`) | `doc/plan.rst`, Outline at RTL freeze |
+| instances outside the approved list | none | none in the netlists, DEFs and GDS of both levels | `make check-cells` |
+| static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.056% VDD, 0.052% VSS, fed over all its TopMetal1 pins; top not run | partition sign-off `ir` (commit caa0cf1) |
+| hold buffers | under 2% of cell area | partition 0.72% (commit caa0cf1); top 3.05% (listed in `signoff/pending`) | `make check-targets` |
+| DRC, LVS, antennas | clean | partition: KLayout DRC clean, LVS clean, no antenna violation (commit caa0cf1); top: router clean on the last route (55 violations on the one before), not yet run at sign-off | partition sign-off, `runs/top-route.rst` |
+| SRAM clock advance | 0.85 to 1.2 ns slow, 0.37 ns fast | 0.73 to 1.73 ns slow, down to 0.31 ns fast (listed in `signoff/pending`) | `make check-sram-advance` (commit caa0cf1) |
+| coverage | 90% of lines and branches | partition 98.9% lines, 97.6% branches | partition sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 control | top passes; partition 83.3% of 30 (25 caught), 85% control | sign-off `mutants` |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model and the self-checking
-testbench; RTL of every unit at full size; constraints for the func and shift
-modes at both levels; the approved cell list and its check; floorplan, macro,
-pin and power-grid scripts; placement of both levels with setup met; early
-sign-off (`SIGNOFF PARTIAL`) and equivalence of both placed netlists with
-the RTL.
+testbench; RTL of every unit at full size, frozen at caa0cf1; scan in every
+flop of both levels, stitched by location, with a shift simulation through
+every chain; constraints for the func and shift modes at both levels; the
+approved cell list and its check; floorplan, macro, pin, power-grid, clock
+and route ECO scripts; the partition from synthesis to GDS, meeting setup,
+hold, slew, load and clock checks at sign-off, with DRC, LVS, antenna, IR,
+crossings, equivalence and coverage passing in its first whole sign-off
+run; the four-state reset check; flat timing and target checks.
 
 Open:
 
-- The design is over its planned size and die area: 198,626 cells against
-  about 132,000, and 8.18 mm2 against 7.0 mm2 (listed in `signoff/pending`).
-  The first area changes saved only 1.4%; meeting the cap needs a change of
-  plan (narrower lanes or fewer window slots, for example), which is next.
-  `LANES` stays at 2, since one lane cannot reach the throughput goal of
-  2,000 records per 1,000 cycles, although one lane would bring the total
-  nearest 132,000. The lanes, the centroid unit and the fiducial scheduler
-  are the largest units; area work on them is next.
-- The partition has a clock tree and global route (runs/clock-tree-and-global-route.rst):
-  setup -0.255 ns after the tree and -0.76 ns at one endpoint (`pix_tready`)
-  after the global-route repair, 1,268 gcell edges over their adjusted
-  capacity. The SRAM clock advance meets 0.85 to 1.2 ns at the slow corner
-  but misses 0.37 ns at the fast corner on two banks (listed in
-  `signoff/pending`). The top's clock tree, detailed routing, GDS, scan
-  insertion, power and IR drop, and the whole sign-off run are not done yet.
-- Mutants pass (15 of 20 control mutants caught, 75% against 70%), but five
-  survive and need sharper bench checks: a slot's `open` at its last pixel
-  and the send order and `held_valid` reset in the centroid unit, the
-  position queue's update reserve, and the map FIFO's line-end queue when
-  full. The ports' readiness after a core reset (`&channel_ready`) and the
-  top ring node's handshake idle also survive in the other pool. Coverage
-  (90% of lines and branches) passed on commit 0c04129.
+- The die is 8.657 mm2 against 7.0 mm2 (`floorplan_die_area` in
+  `signoff/pending`). The design has about 48,600 cells a partition and
+  58,000 at the top after layout, against 27,000 and 24,000 planned, so the
+  cap needs a smaller design, not a tighter floorplan. `LANES` stays at 2:
+  one lane would come nearer 132,000 cells but cannot reach the throughput
+  goal of 2,000 records per 1,000 cycles.
+- The top misses setup by 2.0 ns in the transform's coefficient staging
+  after its route ECO (`flow_timing` in `signoff/pending`), with weak
+  buffers on long spine wires and 0.45 ns of clock skew against the path,
+  and one of its two routes with scan ended with 55 router violations
+  (`flow_routing`, `runs/top-route.rst`). The partitions' clock pins
+  cannot be tapped early enough to line their port registers up with the
+  top's (up to about 0.8 ns apart), and the placer puts the Kalman filter
+  at the west end of the spine, against the floorplan (finding R10).
+- The SRAM clock advance misses its window on the routed partition
+  (`sram_advance` in `signoff/pending`).
+- The partition's first whole sign-off run (commit caa0cf1, before the
+  row-select copy) failed `slack` (-0.156 ns on two bank write-data
+  endpoints, since met on a951a4d), `gatesim` (a bench check in reset that
+  a netlist from a random start could not meet before its first clock edge,
+  since changed; 20 of 20 pass), `mutants` (83.3% of 30, five survivors)
+  and `record` (no `runs/signoff.csv` yet). No whole run of the top was made.
+- Surviving mutants that the bench does not catch, with the reason found:
+  the top ring node's `source_idle` (only a table write waiting for the
+  scheduler would show it), `&channel_ready` in the ports' opening (the
+  early beats wait in the top's input registers), a centroid slot that
+  stays open (needs a repeated line index), `pin_update` stuck at 1 and
+  `held_valid` never reset (thought equivalent at the ports).
+- Hold buffers at the top are 3.05% of its cell area against 2%
+  (`targets_hold_buffers` in `signoff/pending`); the partition's are 0.72%.
+
+## Building and testing
 
 ## Building and testing
 
@@ -81,8 +99,17 @@ The test command, which continuous integration runs:
     make test
 
 It checks the reference model and that the committed test cases are what it
-generates, runs `signoff run --only lock,design,bench` at both levels, shows
-the cell and floorplan checks failing on their bad inputs, and takes both
-levels from a clean build through placement with their checks, early
-sign-off and equivalence (`make ci-flow`). Other targets: `make sim` (every
-bench run in Verilator), `make place-top`, `make pictures`.
+generates, runs `signoff run --only lock,design,bench,coverage` at both
+levels (with mutants at the top), shows the cell and floorplan checks
+failing on their bad inputs, and takes both levels from a clean build to
+GDS through the route ECO (`make ci-flow`), with the SRAM advance, target,
+scan shift and reset checks and their bad inputs, early sign-off, and
+equivalence of both final netlists with the RTL. A miss listed in
+`signoff/pending` is reported there and does not stop it.
+
+`make signoff` rebuilds every level from a clean build to GDS, runs the
+`signoff` command on the partition and then the top, and runs the project's
+own checks (cells, targets, SRAM advance, flat timing, scan shift, reset
+check); it reports every failing step at the end. Other targets: `make sim`
+(every bench run in Verilator), `make final-channel`, `make final-top`,
+`make pictures`.
