@@ -11,7 +11,7 @@ XCHECK_DIR := $(CHECK_OUT)/xcheck
 # xcheck: SOURCES, BENCH, DIR
 # Passes on exit 0 with an XCHECK PASS line, and on nothing else.
 xcheck = mkdir -p $(3) && \
-    { echo "-f $(ROOT)/tb/kit_models.f"; for file in $(1); do echo $$file; done; \
+    { echo "-f $(ROOT)/tb/kit_models.f"; echo "+incdir+$(ROOT)/tb/xcheck"; for file in $(1); do echo $$file; done; \
       echo $(ROOT)/tb/xcheck/$(2)_xcheck.sv; } > $(3)/$(2).f && \
     { $(call check_sim,$(3)/$(2).f,$(2)_xcheck,$(3)/$(2).log); status=$$?; grep -h "XCHECK" $(3)/$(2).log; \
       [ $$status -eq 0 ] && grep -q "^XCHECK PASS" $(3)/$(2).log || \
