@@ -168,10 +168,15 @@ from = ["u_ring_node.core_hold"]
 reason = "status sample held by the core until its acknowledge is synchronized; the ring side loads it on source_done"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_channel*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in the layout; the RTL ties scan_out low"
+reason = "scan chains are stitched in the layout; the RTL ties scan_out and the partitions' scan_in low"
+
+[[allow]]
+what = "unread_input"
+names = ["cmap_tdata[47]"]
+reason = "bit 47 of map slot 0 is reserved and ignored (doc/interface.rst, Cluster map); the map FIFO keeps cmap_tlast in its place"
 
 # Die area fixed at RTL freeze (doc/plan.rst, Floorplan)
 [[goal]]
