@@ -77,6 +77,8 @@ the capturing one. Hold buffers are 3.05% of the top's cell area
 What was not run
 ----------------
 
-No whole sign-off run of the top had finished on a routed top with scan
-when this record was written, so its timing at sign-off, DRC, LVS and IR
-drop are not in it.
+The top's first whole sign-off run on this database is in
+``runs/signoff-first-runs.rst``: setup -2.197 ns at sign-off, 18 antenna
+nets at the partitions' input pins, IR drop 0.07% on VDD and 0.09% on VSS
+at the top level alone. Its KLayout DRC had not finished when that record
+was written.

@@ -32,9 +32,9 @@ another commit. Nothing is signed off yet.
 | planned size | about 132,000 cells | synthesis 38,919 a partition; after layout 48,581 a partition and 58,022 at the top | partition sign-off `size`, `make final-top` |
 | die | within 7.0 mm2, about 1.2:1, 62% start | 8.657 mm2, 3154.56 x 2744.28 um, 1.150:1, fixed at RTL freeze with scan flops counted (listed in `signoff/pending`) | `doc/plan.rst`, Outline at RTL freeze |
 | instances outside the approved list | none | none in the netlists, DEFs and GDS of both levels | `make check-cells` |
-| static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.056% VDD, 0.052% VSS, fed over all its TopMetal1 pins; top not run | partition sign-off `ir` (commit caa0cf1) |
+| static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.056% VDD, 0.052% VSS (commit caa0cf1), fed over all its TopMetal1 pins; top 0.07% VDD, 0.09% VSS at the top level alone, fed over all its TopMetal2 pins | `runs/signoff-first-runs.rst` |
 | hold buffers | under 2% of cell area | partition 0.72% (commit caa0cf1); top 3.05% (listed in `signoff/pending`) | `make check-targets` |
-| DRC, LVS, antennas | clean | partition: KLayout DRC clean, LVS clean, no antenna violation (commit caa0cf1); top: router clean on the last route (55 violations on the one before), not yet run at sign-off | partition sign-off, `runs/top-route.rst` |
+| DRC, LVS, antennas | clean | partition: KLayout DRC clean, LVS clean, no antenna violation (commit caa0cf1); top: router clean on the last route (55 violations on the one before), 18 antenna nets, LVS not decided until the partition is signed off | `runs/signoff-first-runs.rst` |
 | SRAM clock advance | 0.85 to 1.2 ns slow, 0.37 ns fast | 0.73 to 1.73 ns slow, down to 0.31 ns fast (listed in `signoff/pending`) | `make check-sram-advance` (commit caa0cf1) |
 | coverage | 90% of lines and branches | partition 98.9% lines, 97.6% branches | partition sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 control | top passes; partition 83.3% of 30 (25 caught), 85% control | sign-off `mutants` |
@@ -74,7 +74,15 @@ Open:
   endpoints, since met on a951a4d), `gatesim` (a bench check in reset that
   a netlist from a random start could not meet before its first clock edge,
   since changed; 20 of 20 pass), `mutants` (83.3% of 30, five survivors)
-  and `record` (no `runs/signoff.csv` yet). No whole run of the top was made.
+  and `record` (no `runs/signoff.csv` yet).
+- The top's first whole sign-off run (flow of commit 297b048) failed
+  `slack` (-2.197 ns), `electrical`, `antenna` (18 nets into the
+  partitions' input pins), `lvs` (the partition is not yet signed off),
+  `rtl` (295 registers undecided in the scheduler's divider) and `gatesim`
+  (the partition's `fifo_bound` assertion fires from a random start before
+  the reset reaches it); `structure` and `equiv` were mended in its
+  configuration since. Each miss stands in `signoff/pending`, and
+  `runs/signoff-first-runs.rst` keeps the report lines.
 - Surviving mutants that the bench does not catch, with the reason found:
   the top ring node's `source_idle` (only a table write waiting for the
   scheduler would show it), `&channel_ready` in the ports' opening (the
