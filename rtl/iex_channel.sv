@@ -262,7 +262,19 @@ module iex_channel #(
   assign result_present[LANES] = constant_delay_valid[LANE_LATENCY-1];
   assign result_value[LANES] = constant_delay_reserved[LANE_LATENCY-1] ? 16'hFFFF : 16'hFFFE;
 
-  lane_latency: assert property (@(posedge clk) disable iff (!core_rst_n)
+  // Checks start at the first reset
+  // From a random start the registers hold anything until a reset has
+  // reached them, which at the top takes a clock edge or two behind the
+  // top's own synchronizer, so the assertions below wait for one.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  lane_latency: assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen)
     result_present[LANES] |-> &result_present[LANES-1:0]);
 
   // res_ready pin register
@@ -286,7 +298,7 @@ module iex_channel #(
     end
   end
 
-  results_in_order: assert property (@(posedge clk) disable iff (!core_rst_n)
+  results_in_order: assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen)
     (result_present & (result_present + 1'b1)) == '0);
 
   logic [HALVES-1:0]       write_point;
@@ -372,7 +384,7 @@ module iex_channel #(
     end
   end
 
-  fifo_bound: assert property (@(posedge clk) disable iff (!core_rst_n)
+  fifo_bound: assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen)
     stored <= HALF_BITS'(HALVES));
 
   // output register

@@ -258,7 +258,16 @@ module iex_line_buffer (
     assign window[96*row + 48 +: 48] = row_current[row];
   end
 
-  single_port: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start at the first reset, as in iex_channel
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  single_port: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (write_enable & request_enable) == '0);
 
 endmodule

@@ -227,7 +227,16 @@ module iex_pixel_in (
     end
   end
 
-  skid_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start at the first reset, as in iex_channel
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  skid_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(push && !pop && skid_count == 2'(SKID)));
 
 endmodule

@@ -524,10 +524,19 @@ module iex_position_queue #(
   assign constant_valid = stage_constant[ISSUE_DELAY-1];
   assign constant_reserved = stage_reserved[ISSUE_DELAY-1];
 
-  queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start at the first reset, as in iex_channel
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  queue_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(arrived && held == COUNT_BITS'(DEPTH) && popped == 2'd0));
 
-  credit_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  credit_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     outstanding <= CREDIT_BITS'(CREDITS));
 
 endmodule
