@@ -92,11 +92,14 @@ export IEX_TAP_CLOCK = clk
 IEX_PARTITION_ADVANCE = iex_channel 1.76 2.16 0.65
 export IEX_MACRO_ADVANCE = RM_IHPSG13_* 0.9 1.17 0.39 $(IEX_PARTITION_ADVANCE)
 export IEX_TAP_STAGES = 1
+# A partition's pin, up to 2.3 mm from the port, takes a buf_8 every 400 um
+# from the port, so that its registers are not clocked behind the top's.
+export IEX_TAP_REACH = 400
 export PRE_CTS_TCL = $(IEX_ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(IEX_ROOT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(IEX_ROOT)/flow/scripts/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(IEX_ROOT)/flow/scripts/top_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 1

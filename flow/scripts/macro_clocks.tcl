@@ -32,6 +32,15 @@ proc ::iex_center {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Where a net is driven from: its driver's pin, or the port
+proc ::iex_driver_xy {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return [::iex_center [lindex [$net getBTerms] 0]]
+    }
+    ::iex_center $driver
+}
+
 # Tree nets of the core clock
 # Nets behind a clock gate belong to the tree, but only ungated nets of the
 # clock's own polarity can feed a macro. The top's tree is built of
@@ -109,16 +118,27 @@ proc ::iex_talking_registers {inst_name} {
     dict values $registers
 }
 
-# Spreads a chain evenly from a driver's place to the pin
+# Spreads a chain evenly from a driver's place to the pin, upright first
+# and then across, as the wire would run from the port up the channel
+# between two partitions and then along the spine
 proc ::iex_spread_chain {chain from to} {
     set count [llength $chain]
     lassign $from from_x from_y
     lassign $to to_x to_y
+    set upright [expr {abs($to_y - $from_y)}]
+    set length [expr {$upright + abs($to_x - $from_x)}]
     set index 0
     foreach buffer $chain {
-        set share [expr {double($index) / $count}]
-        $buffer setLocation [expr {round($from_x + $share * ($to_x - $from_x))}] \
-            [expr {round($from_y + $share * ($to_y - $from_y))}]
+        set run [expr {double($index) / $count * $length}]
+        if {$run <= $upright} {
+            set x $from_x
+            set y [expr {$from_y + ($to_y > $from_y ? $run : -$run)}]
+        } else {
+            set across [expr {$run - $upright}]
+            set x [expr {$from_x + ($to_x > $from_x ? $across : -$across)}]
+            set y $to_y
+        }
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
         incr index
     }
 }
@@ -148,7 +168,11 @@ proc ::iex_tune_tap {chain pin pin_iterm first last fast_last} {
     set head [lindex $chain 0]
     set input [$head findITerm A]
     lassign [::iex_center $pin_iterm] pin_x pin_y
-    set best [list [$input getNet] [::iex_tap_miss $pin $first $last $fast_last] [$head getLocation]]
+    set start [$input getNet]
+    set start_xy [::iex_driver_xy $start]
+    ::iex_spread_chain $chain $start_xy [list $pin_x $pin_y]
+    estimate_parasitics -placement
+    set best [list $start [::iex_tap_miss $pin $first $last $fast_last] $start_xy]
     set wire_delay 0.12
     set tried [dict create [[$input getNet] getName] 1]
     for {set attempt 0} {$attempt < 16 && [lindex $best 1] > 0} {incr attempt} {
@@ -161,14 +185,13 @@ proc ::iex_tune_tap {chain pin pin_iterm first last fast_last} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} {
                 set driver_arrival 0.0
-                set driver_xy [::iex_center [lindex [$net getBTerms] 0]]
             } else {
                 set driver_arrival [::iex_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
                 if {$driver_arrival eq ""} {
                     continue
                 }
-                set driver_xy [::iex_center $driver]
             }
+            set driver_xy [::iex_driver_xy $net]
             set miss [expr {abs($driver_arrival + $wire_delay - $target)}]
             set distance [expr {(abs([lindex $driver_xy 0] - $pin_x) + abs([lindex $driver_xy 1] - $pin_y)) / double($dbu)}]
             set cost [expr {max($miss, 0.01) + $distance * 1e-3}]
@@ -198,12 +221,12 @@ proc ::iex_tune_tap {chain pin pin_iterm first last fast_last} {
             set target [expr {max($first, min($target, $arrival) - 2 * $fast_excess)}]
         }
     }
-    if {[$input getNet] ne [lindex $best 0]} {
-        $input disconnect
-        $input connect [lindex $best 0]
-        ::iex_spread_chain $chain [lindex $best 2] [list $pin_x $pin_y]
-        estimate_parasitics -placement
-    }
+    # Each try spread the chain from its own tap, so the best is spread
+    # again even where it is the net the chain started on.
+    $input disconnect
+    $input connect [lindex $best 0]
+    ::iex_spread_chain $chain [lindex $best 2] [list $pin_x $pin_y]
+    estimate_parasitics -placement
 
     # Trim by the size of the last buffer
     set buffer_inst [lindex $chain end]
@@ -243,10 +266,26 @@ foreach entry $::iex_detached_clock_pins {
     set box [$inst getBBox]
     set buffer_y [expr {[$inst getOrient] in {R0 MY} ? [$box yMin] - 8 * $dbu : [$box yMax] + 8 * $dbu}]
     set stages $::env(IEX_TAP_STAGES)
+    set cell sg13g2_buf_4
+
+    # A long chain from the port
+    # A partition's clock pin must be reached within about 0.4 ns of the
+    # port across the spine, and one buffer on a 1.5 mm wire took 1.2 to
+    # 1.5 ns, so a far pin gets a stronger buffer for every
+    # IEX_TAP_REACH um from the port.
+    if {[info exists ::env(IEX_TAP_REACH)]} {
+        lassign [::iex_center [lindex [$root getBTerms] 0]] port_x port_y
+        set distance [expr {(abs($port_x - $pin_x) + abs($port_y - $pin_y)) / double($dbu)}]
+        set reach_stages [expr {int(ceil($distance / $::env(IEX_TAP_REACH)))}]
+        if {$reach_stages > $stages} {
+            set stages $reach_stages
+            set cell sg13g2_buf_8
+        }
+    }
     set load [get_pins $inst_name/$pin_name]
     set chain {}
     for {set stage 0} {$stage < $stages} {incr stage} {
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load \
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $load \
             -location [list [expr {double($pin_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
             -buffer_name clock_tap -net_name clock_tap]
         set buffer_inst [$block findInst [get_full_name $buffer]]

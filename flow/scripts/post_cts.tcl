@@ -1,8 +1,37 @@
 # After the tree
 
-# Macro clock pins on the tree
 set macro_clocks [file join [file dirname [info script]] macro_clocks.tcl]
+
+# Taps onto legal sites, every other cell held
+# macro_clocks.tcl leaves each tap buffer off the site grid. Given one such
+# cell, detailed_placement legalizes the whole core again: in the partition
+# it moved 11,600 cells by up to 490 um, clock buffers and gates among them,
+# after the tree was balanced.
+proc ::iex_place_taps {} {
+    set block [ord::get_db_block]
+    set taps {}
+    foreach entry $::iex_clock_taps {
+        foreach name [lindex $entry 2] {
+            dict set taps $name 1
+        }
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $taps [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Macro clock pins on the tree
 source $macro_clocks
+::iex_place_taps
 
 # Port budgets follow the built tree
 # The constraints measure port budgets from the mean clock arrival, which
@@ -17,6 +46,7 @@ detailed_placement
 # Repair resizes clock gates, which moves registers behind them by up to
 # 0.2 ns, so the macro taps are set again and hold repaired once more.
 source $macro_clocks
+::iex_place_taps
 read_sdc $::env(IEX_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper -hold
