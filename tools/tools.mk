@@ -32,6 +32,7 @@ define flow
 	    DESIGN_CONFIG=$(ROOT)/$(2) WORK_HOME=$(1) FLOW_VARIANT=$(if $(5),$(5),base) \
 	    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) \
 	    SYNTH_NETLIST_FILES=$(3) IEX_ROOT=$(ROOT) IEX_BUILD=$(OUT) \
+	    IEX_REPAIR_SETTINGS=$(ROOT)/tools/repair_$(notdir $(patsubst %/,%,$(dir $(2)))).tcl \
 	    $(4)
 endef
 
