@@ -226,7 +226,7 @@ $(TOP_NETLIST): $(STAMPS)/synth-top.sum
 # Top layout
 place-top: $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/place.def
 
-$(STAMPS)/place-top.sum: $(TOP_NETLIST) flow/filbert_iex/config.mk $(TOP_SCRIPTS) \
+$(STAMPS)/place-top.sum: $(TOP_NETLIST) flow/filbert_iex/config.mk $(TOP_SCRIPTS) $(wildcard tools/repair_filbert_iex.tcl) \
         constraints/filbert_iex.sdc $(LIB)/dont_use.txt $(CHANNEL_VIEW_FILES) FORCE
 	$(content_stamp)
 

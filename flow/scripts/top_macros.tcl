@@ -108,3 +108,9 @@ foreach inst [$block getInsts] {
 if {$found != 1} {
     error "top_macros: expected one fiducial table, placed $found"
 }
+
+# Repair settings that the make include gives for this level, kept in the
+# database for every later stage
+if {[info exists ::env(IEX_REPAIR_SETTINGS)] && [file exists $::env(IEX_REPAIR_SETTINGS)]} {
+    source $::env(IEX_REPAIR_SETTINGS)
+}
