@@ -109,7 +109,7 @@ $(CHANNEL_NETLIST): $(STAMPS)/synth-channel.sum
 # Partition layout
 place-channel: $(CHANNEL_RESULTS)/3_place.odb $(CHANNEL_DIR)/place.def
 
-$(STAMPS)/place-channel.sum: $(CHANNEL_NETLIST) flow/iex_channel/config.mk $(CHANNEL_SCRIPTS) \
+$(STAMPS)/place-channel.sum: $(CHANNEL_NETLIST) flow/iex_channel/config.mk $(CHANNEL_SCRIPTS) $(wildcard tools/repair_iex_channel.tcl) \
         constraints/iex_channel.sdc $(LIB)/dont_use.txt FORCE
 	$(content_stamp)
 

@@ -39,3 +39,9 @@ foreach entry $banks {
     $inst setPlacementStatus FIRM
     puts [format "bank %d: %s at %.2f %.2f R0, channel %.1f um" $index [$inst getName] $x $y [expr {$slot - $height}]]
 }
+
+# Repair settings that the make include gives for this level, kept in the
+# database for every later stage
+if {[info exists ::env(IEX_REPAIR_SETTINGS)] && [file exists $::env(IEX_REPAIR_SETTINGS)]} {
+    source $::env(IEX_REPAIR_SETTINGS)
+}
