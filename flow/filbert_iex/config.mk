@@ -94,7 +94,9 @@ export IEX_MACRO_ADVANCE = RM_IHPSG13_* 0.9 1.17 0.39 $(IEX_PARTITION_ADVANCE)
 export IEX_TAP_STAGES = 1
 # A partition's pin, up to 2.3 mm from the port, takes a buf_8 every 400 um
 # from the port, so that its registers are not clocked behind the top's.
-export IEX_TAP_REACH = 400
+# The memories keep their one-buffer taps: a chain from the port clocked a
+# FIFO bank 2.4 ns ahead of its registers.
+export IEX_TAP_REACH = iex_channel 400
 export PRE_CTS_TCL = $(IEX_ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(IEX_ROOT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1

@@ -269,14 +269,22 @@ foreach entry $::iex_detached_clock_pins {
     set cell sg13g2_buf_4
 
     # A long chain from the port
-    # A partition's clock pin must be reached within about 0.4 ns of the
-    # port across the spine, and one buffer on a 1.5 mm wire took 1.2 to
-    # 1.5 ns, so a far pin gets a stronger buffer for every
-    # IEX_TAP_REACH um from the port.
+    # A partition's clock pin must be reached early across the spine, and
+    # one buffer on a 1.5 mm wire took 1.2 to 1.5 ns, so a far pin of a
+    # master that IEX_TAP_REACH names gets a stronger buffer for every so
+    # many um from the port.
+    set reach ""
     if {[info exists ::env(IEX_TAP_REACH)]} {
+        foreach {pattern length} $::env(IEX_TAP_REACH) {
+            if {[string match $pattern [[$inst getMaster] getName]]} {
+                set reach $length
+            }
+        }
+    }
+    if {$reach ne ""} {
         lassign [::iex_center [lindex [$root getBTerms] 0]] port_x port_y
         set distance [expr {(abs($port_x - $pin_x) + abs($port_y - $pin_y)) / double($dbu)}]
-        set reach_stages [expr {int(ceil($distance / $::env(IEX_TAP_REACH)))}]
+        set reach_stages [expr {int(ceil($distance / $reach))}]
         if {$reach_stages > $stages} {
             set stages $reach_stages
             set cell sg13g2_buf_8
