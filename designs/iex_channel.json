@@ -77,7 +77,8 @@
       "+test=phases",
       "+test=ring",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=crossing +period_ns=60"
     ]
   },
   "spec": "doc/plan.rst",

@@ -36,6 +36,13 @@ def reserved_in(segment, first, count):
     return codes.count(iex.CODE_RESERVED)
 
 
+def pixels_missing(segment, line):
+    """Whether a cluster of the first beat of a map line gets a reserved or empty code."""
+    beat = sum(len(previous.beats()) for previous in segment.lines[:line])
+    codes = [v for e in segment.entries if e[0] == beat for rec in e[4] for v in rec]
+    return iex.CODE_RESERVED in codes or iex.CODE_EMPTY in codes
+
+
 # Sustained workload
 
 def workload():
@@ -202,9 +209,10 @@ def fiducial():
 
     # Six beads on row 210 and two on row 212 keep all eight window slots
     # open at once. Channel 1 is the brightest, so its row sums lie between
-    # 16,384 and 24,575.
+    # 16,384 and 24,575. The bead at x = 751 puts its window on a word
+    # boundary, so that window ends on the second word of its last row.
     amplitude = (2400, 3000, 1800, 1200)
-    for x in (150, 300, 450, 600, 750, 870):
+    for x in (150, 300, 450, 600, 751, 870):
         seg.add_bead(x, 210, truth, amplitude)
     for x in (225, 525):
         seg.add_bead(x, 212, truth, amplitude)
@@ -236,6 +244,14 @@ def stalls():
     for y in range(301, 313):
         seg.add_line(y, lattice(range(1, 256, 4)), spread)
     case.add(seg)
+
+    # A dense map that the held-back output cannot keep up with, so the
+    # sweeps fall behind and hold the gapped sources at their line starts
+    seg = Segment(320, seed=0x5EED000E)
+    top_state(seg, px(-0.25), px(0.125), yaw_a(-0.2), 0, ref=324)
+    for y in range(321, 329):
+        seg.add_line(y, lattice(range(256)), spread)
+    case.add(seg)
     return case
 
 
@@ -252,12 +268,19 @@ def edge_columns():
 def edges():
     case = Case("edges")
 
-    # Across the wrap with yaw and scale, a late line, a skipped line and a gap
+    # Across the wrap with yaw and scale, a late line, a skipped line and a
+    # gap. The line after the gap starts inside the strip, so the first beat
+    # placed on a later sweep has two clusters with pixels.
     seg = Segment(4086, seed=0x5EED0004)
     top_state(seg, px(0.25), px(0.3125), yaw_a(0.5), SCALE_1_0002, ref=4090)
     for y in list(range(4087, 4093)) + [4080] + list(range(4093, 4096)) + [1, 2, 5, 6, 7]:
-        seg.add_line(y, edge_columns(), spread)
+        columns = edge_columns()
+        if y == 5:
+            columns = [x16 for x16 in columns if x16 >= 16]
+        seg.add_line(y, columns, spread)
     case.add(seg)
+    later = [i for i in range(1, len(seg.lines)) if iex.line_diff(seg.sweeps[i], seg.sweeps[i - 1]) > 1]
+    assert later and all(not pixels_missing(seg, i) for i in later)
 
     # R1: dy = 0.45, A (100.0, 1000.70) then B (200.0, 1000.20)
     seg = Segment(997, seed=0x5EED0005)
@@ -394,6 +417,18 @@ def ring():
     return case
 
 
+# A short stream ahead of the ring crossings, run with a slow core clock
+
+def crossing():
+    case = Case("crossing")
+    seg = Segment(3600, seed=0x5EED000F)
+    top_state(seg, px(-0.125), px(0.25), ref=3604)
+    for y in range(3601, 3605):
+        seg.add_line(y, lattice(range(5, 256, 16)), spread)
+    case.add(seg)
+    return case
+
+
 # Resets: one segment per reset, each with its own start line and state
 
 def resets():
@@ -432,7 +467,7 @@ def resets():
     return case
 
 
-RUNS = [workload, fiducial, stalls, edges, registration, phases, ring, resets]
+RUNS = [workload, fiducial, stalls, edges, registration, phases, ring, resets, crossing]
 
 
 def main(names):

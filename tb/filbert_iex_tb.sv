@@ -407,6 +407,7 @@ module filbert_iex_tb;
   longint source_hold   [4];
   int gap_percent       [4];
   int blank_max         [4];
+  int first_pause = 0;
   longint stall_from    [4];
   longint stall_to      [4];
   longint last_pixel_time  [4096];
@@ -467,6 +468,9 @@ module filbert_iex_tb;
           source_beat[c] = 0;
           source_hold[c] = cycle + random_below(blank_max[c] + 1);
         end else begin
+          if (source_beat[c] == 0 && first_pause != 0 && random_below(3) == 0) begin
+            source_hold[c] = cycle + first_pause;
+          end
           source_beat[c]++;
         end
         if (source_beat[c] == 0 && source_restart[c]) begin

@@ -21,6 +21,10 @@ task automatic test_workload();
   $display("records %0d in %0d cycles between map lines %0d and %0d", records, cycles, first, last);
   $display("FIGURE clusters_per_kcycle %0d", records * 1000 / cycles);
   $display("FIGURE line_latency_cycles %0d", latency_max);
+
+  // Neither the map nor the output stalls here, and no word completes more
+  // than two clusters, so every line must meet the end-to-end bound
+  if (latency_max > 320) fail($sformatf("line latency of %0d cycles, above 320", latency_max));
 endtask
 
 // Filter state seen over the ring while the fiducial stream runs
@@ -145,6 +149,9 @@ task automatic test_stalls();
     gap_percent[c] = 10 + random_below(25);
     blank_max[c] = 80;
   end
+  // Pauses after a line's first beat leave that beat alone in the pixel
+  // input's skid when the line buffer holds it back
+  first_pause = 150;
   map_gap_percent = 30;
   ready_percent = 65;
   stalled = int'(run_seed % 4);
@@ -267,6 +274,17 @@ task automatic test_ring();
   for (int c = 0; c < 4; c++) begin
     expect_register(c + 1, CH_START_LINE, 32'hFFF, 32'h123 + c, "written value");
     expect_register(c + 1, CH_BACKGROUND, 32'hFFF, 32'h456 + c, "written value");
+  end
+
+  // A broadcast write that stops before its status byte is never decided:
+  // KALMAN_EN at the top and START_LINE in the channels keep their values
+  bytes = new[6];
+  for (int i = 0; i < 6; i++) bytes[i] = frame_byte(NODE_ALL, OP_WRITE, 'h03, 32'h0000_0FF1, i);
+  send_bytes(bytes, -1, 0, status, returned);
+  if (returned) fail("a frame without its status byte came back whole");
+  expect_register(NODE_TOP, TOP_KALMAN_EN, 32'h1, 0, "KALMAN_EN after a frame without its status byte");
+  for (int c = 0; c < 4; c++) begin
+    expect_register(c + 1, CH_START_LINE, 32'hFFF, 32'h123 + c, "START_LINE after a frame without its status byte");
   end
 
   // Broadcast write: X0_DX at the top and BACKGROUND in every channel
@@ -523,6 +541,46 @@ task automatic test_resets();
   check_registers(4);
 endtask
 
+// Crossings with the core clock slower than ring_clk
+// Each read request arrives while an apply's copy crosses, or just after it.
+// The core then answers only a few ring cycles later, so a read that did
+// not wait for the copy's acknowledge to fall would return the value of the
+// node's read before it. The two registers alternate, so that value differs.
+task automatic test_crossing();
+  logic [55:0] frames [];
+  logic [7:0] statuses [];
+  logic [31:0] value;
+  int control_address, status_address, zero_address, first, second;
+  power_up(0);
+  wait_segment(0, 5000);
+  check_registers(0);
+
+  // STATUS reads 1 (ready) in every node, and FRAME_ERRORS in a channel
+  // and UPDATES at the top read 0, since the stream had no beads
+  for (int node = 0; node <= 4; node++) begin
+    control_address = node == NODE_TOP ? TOP_CTRL : CH_CTRL;
+    status_address = node == NODE_TOP ? TOP_STATUS : CH_STATUS;
+    zero_address = node == NODE_TOP ? TOP_UPDATES : CH_FRAME_ERRORS;
+    for (int gap = 1; gap <= 8; gap++) begin
+      first = gap % 2 ? zero_address : status_address;
+      second = gap % 2 ? status_address : zero_address;
+      ring_read(node, first, value);
+      frames = new[2];
+      frames[0] = ring_word(node, OP_WRITE, control_address, 32'h1);
+      frames[1] = ring_word(node, OP_READ, second, 32'h0);
+      ring_burst(frames, gap, statuses);
+      if (!statuses[0][0] || !statuses[1][0]) begin
+        fail($sformatf("node %0d: apply and read %0d cycles apart taken %b %b", node, gap, statuses[0][0], statuses[1][0]));
+        continue;
+      end
+      ring_collect(node, second, value);
+      if (value != (second == status_address ? 32'h1 : 32'h0)) begin
+        fail($sformatf("node %0d: register %02x read %0d cycles behind an apply is %h", node, second, gap, value));
+      end
+    end
+  end
+endtask
+
 task automatic run_test();
   case (test_name)
     "workload":     test_workload();
@@ -533,6 +591,7 @@ task automatic run_test();
     "phases":       run_segments(5000);
     "ring":         test_ring();
     "resets":       test_resets();
+    "crossing":     test_crossing();
     default:        run_segments(5000);
   endcase
 endtask
