@@ -18,7 +18,8 @@ SIM_RUNS    := "+test=workload" \
                "+test=phases" \
                "+test=ring" \
                "+test=resets +seed=1" \
-               "+test=resets +seed=2"
+               "+test=resets +seed=2" \
+               "+test=crossing +period_ns=60"
 
 .PHONY: sim sim-one sim-poppy sim-build
 
