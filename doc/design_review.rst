@@ -110,10 +110,12 @@ Plan review
        measured by a project script that fails outside the window.
      - clock-advance script at both corners (``make check-sram-advance``) and
        the hold-buffer share (``make check-targets``). On the routed
-       partition the advance is 0.73 to 1.73 ns at the slow corner and down
-       to 0.31 ns at the fast one, since the registers that talk to a bank
-       end up clocked up to 0.67 ns apart; open, listed in signoff/pending.
-       Hold buffers are 0.72% of the partition's cell area
+       partition of commit 4b0b453 the advance is 0.56 to 1.25 ns at the
+       slow corner (bank 2 inside the window, the others outside), since
+       the registers that talk to one bank are clocked up to 0.47 ns apart
+       and the window is 0.35 ns wide. Open, listed in signoff/pending
+       (runs/partition-signoff.rst gives the causes found). Hold buffers
+       are 0.39% of the partition's cell area
    * - R12
      - A two-cycle sweep start costs a bubble every two lines.
      - medium

@@ -23,3 +23,8 @@ scan-whole-signoff,iex_channel,RTL caa0cf1,sign-off,-0.156,,0.109,,0,643216,part
 scan-slew-bound,iex_channel,RTL caa0cf1,sign-off,-0.055,,0.112,,0,,partition-route.rst
 row-select-copies,iex_channel,RTL a951a4d,sign-off,0.046,,0.103,,0,656562,partition-route.rst
 last-route,filbert_iex,RTL a951a4d,6_final,-2.014,-93.25,0.051,5401 edges over adjusted capacity at global route,0,877255,top-route.rst
+session-first-route,filbert_iex,RTL a951a4d,6_final,-0.730,-54.96,0.051,,0,918141,top-clock-alignment.rst
+chains-and-effort,filbert_iex,RTL a951a4d,6_final,-0.138,-1.17,0.054,28 gcell edges over capacity at global route,0,941481,top-clock-alignment.rst
+partition-signoff,iex_channel,RTL a951a4d,sign-off,0.261,,0.112,,0,654841,partition-signoff.rst
+align-ahead-of-tree,filbert_iex,RTL a951a4d,route ECO,0.039,0.00,-0.222,100 gcell edges over capacity at global route,2854,,top-clock-alignment.rst
+last-route,filbert_iex,RTL a951a4d,route ECO,0.175,0.00,-0.611,54 gcell edges over capacity at global route,1818,,top-clock-alignment.rst

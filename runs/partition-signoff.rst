@@ -1,0 +1,60 @@
+Partition sign-off on its current layout
+========================================
+
+The partition was rebuilt from synthesis to GDS with the tap buffers
+legalized alone and the repair at high effort (commit 4b0b453; the flow's
+report read setup +0.055 ns and hold +0.081 ns on nominal wires), and
+``signoff run signoff/iex_channel.toml --record`` was run whole on it::
+
+   PASS  lock, design, size, placement, structure, grid, antenna, macros,
+         crossings, equiv, routing, parasitics, electrical, slack, corners,
+         bench, constrained, exceptions, clocks, sdc, coverage, lvs,
+         mutants, rtl, gatesim, power, ir, drc, goals
+   FAIL  record       nothing fails under the pending row *:record: remove the row
+   figures: synth_cells=39269 die_area_um2=1.6969e+06 cell_area_um2=6.5484e+05
+            power_mw=43.625 setup_slack_ns=0.26118 hold_slack_ns=0.11237
+
+The run took 54 minutes and wrote ``runs/signoff.csv``. Its only failure was
+the pending row for the record, which then also covered this level; the row
+now names the top alone. A second whole run of the same layout
+(``signoff run signoff/iex_channel.toml``, 45 minutes) then signed the
+partition off::
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS iex_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+In that run the IR drop was 0.049% on VDD and 0.043% on VSS (fed over all
+41 and 42 TopMetal1 pin shapes, which shows little of a real supply),
+KLayout ran 862 rules with no marker, and coverage was 99.19% of lines and
+97.94% of branches. Mutants were 28 of 30 (survivors in the centroid's result age and
+the position queue's target search, both without an effect at the ports
+that the specification fixes), and 20 of 20 in control logic.
+
+SRAM clock advance
+------------------
+
+The project's advance check still fails on this layout at the slow corner
+(bank 0 0.555 to 1.029 ns, bank 1 0.699 to 1.078, bank 3 0.932 to 1.248,
+bank 4 0.948 to 1.252 against 0.85 to 1.2; bank 2 passes at 0.914 to
+1.134). A trial post-route step that moved registers between tree nets and
+re-tapped each bank on extracted wires put all five banks in the window on
+one database in a scratch session, but did not converge inside the flow
+and was not kept. What the trials showed:
+
+- Legalizing the whole core after the taps spread the registers that talk
+  to one bank from about 0.12 ns to 0.48 ns at the tree stage. Holding
+  every other cell while the taps are legalized (now in the flow) cured
+  that at the tree stage.
+- Tree nets that cross the bank column detour round it, since the router
+  never crosses a bank on Metal4. One such net of three sinks and about
+  370 um was estimated at 67 fF and routed at 1,670 um and 267 fF, which
+  makes its registers 0.4 to 0.6 ns late after routing.
+- Tap wires come out faster than estimated (24 ps extracted against 88 ps
+  estimated), so the banks land up to 0.17 ns early.
+- The fast corner scales the advance by about 0.39, so the registers that
+  talk to a bank must lie within about 0.16 ns of each other, not the
+  whole 0.35 ns of the slow window.
+
+The item stays open (``sram_advance`` in ``signoff/pending``). The banks'
+input hold is met by the advance that is there: sign-off's hold slack is
++0.112 ns.

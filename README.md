@@ -18,26 +18,32 @@ are in [doc/interface.rst](doc/interface.rst), and the review record is
 ## Targets and results
 
 Each figure names its run; runs/ holds their records. RTL is frozen at
-commit caa0cf1, and commit a951a4d added one change after freeze (a copy of
-the bank select for each row, from a sign-off slack report). Layout figures
-come from the flow of commit 297b048 (RTL a951a4d) unless a row names
-another commit. Nothing is signed off yet.
+commit caa0cf1. Two changes came after freeze, each with its reason: a copy
+of the bank select for each row (a951a4d, from a sign-off slack report) and
+assertions that wait for the first reset (a5fd26a, from the top's failing
+gatesim; the netlist is unchanged). The partition's figures come from the
+flow of commit 4b0b453, the top's from the runs that
+`runs/top-clock-alignment.rst` names.
+
+The partition `iex_channel` is signed off: `signoff run
+signoff/iex_channel.toml` ends in SIGNOFF PASS (30 checks passed). The top
+`filbert_iex` is not.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 6.45 ns | partition at sign-off: setup +0.046 ns, hold +0.103 ns (fast corner); top, flow's report on extracted wires: setup -2.014 ns, hold +0.051 ns (listed in `signoff/pending`) | `signoff run --only slack,electrical,clocks`, `runs/partition-route.rst` |
+| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 6.45 ns | partition at sign-off: setup +0.261 ns, hold +0.112 ns; top, flow's report after the route ECO: -0.138 ns on a trial partition, not repeated on the signed-off one (listed in `signoff/pending`) | `runs/partition-signoff.rst`, `runs/top-clock-alignment.rst` |
 | throughput, sustained workload | 2,000 records per 1,000 cycles | 2,000 | bench `+test=workload` |
 | end to end, last pixel of a line to its last record | 320 cycles | 271 | bench `+test=workload` |
 | fiducial loop | 160 cycles | 122 | bench `+test=fiducial` |
-| planned size | about 132,000 cells | synthesis 38,919 a partition; after layout 48,581 a partition and 58,022 at the top | partition sign-off `size`, `make final-top` |
+| planned size | about 132,000 cells | synthesis 39,269 a partition; after layout 48,870 a partition and about 64,000 at the top | partition sign-off `size`, `make final-top` |
 | die | within 7.0 mm2, about 1.2:1, 62% start | 8.657 mm2, 3154.56 x 2744.28 um, 1.150:1, fixed at RTL freeze with scan flops counted (listed in `signoff/pending`) | `doc/plan.rst`, Outline at RTL freeze |
 | instances outside the approved list | none | none in the netlists, DEFs and GDS of both levels | `make check-cells` |
-| static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.056% VDD, 0.052% VSS (commit caa0cf1), fed over all its TopMetal1 pins; top 0.07% VDD, 0.09% VSS at the top level alone, fed over all its TopMetal2 pins | `runs/signoff-first-runs.rst` |
-| hold buffers | under 2% of cell area | partition 0.72% (commit caa0cf1); top 3.05% (listed in `signoff/pending`) | `make check-targets` |
-| DRC, LVS, antennas | clean | partition: KLayout DRC clean, LVS clean, no antenna violation (commit caa0cf1); top: router clean on the last route (55 violations on the one before), 18 antenna nets, LVS not decided until the partition is signed off | `runs/signoff-first-runs.rst` |
-| SRAM clock advance | 0.85 to 1.2 ns slow, 0.37 ns fast | 0.73 to 1.73 ns slow, down to 0.31 ns fast (listed in `signoff/pending`) | `make check-sram-advance` (commit caa0cf1) |
-| coverage | 90% of lines and branches | partition 98.9% lines, 97.6% branches | partition sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 control | top passes; partition 83.3% of 30 (25 caught), 85% control | sign-off `mutants` |
+| static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.049% VDD, 0.043% VSS, fed over all its TopMetal1 pins; top 0.07% VDD, 0.09% VSS at the top level alone (flow of commit 297b048), fed over all its TopMetal2 pins | `runs/partition-signoff.rst`, `runs/signoff-first-runs.rst` |
+| hold buffers | under 2% of cell area | partition 0.39%; top 2.17% on the trial partition's run (listed in `signoff/pending`) | `make check-targets` |
+| DRC, LVS, antennas | clean | partition: clean at sign-off; top: antenna clean at sign-off on the trial partition's run (18 nets before the boundary diodes), router clean there but not on the signed-off partition's runs (listed in `signoff/pending`), LVS not run since | `runs/partition-signoff.rst`, `runs/top-clock-alignment.rst` |
+| SRAM clock advance | 0.85 to 1.2 ns slow, 0.37 ns fast | 0.56 to 1.25 ns slow, bank 2 alone inside (listed in `signoff/pending`) | `make check-sram-advance` |
+| coverage | 90% of lines and branches | partition 99.19% lines, 97.94% branches; top 98.8% and 96.2% | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 control | partition 93.3% (28 of 30), control 100%; top 96.7% (29 of 30), control 80% | sign-off `mutants` |
 
 ## What is closed and what is open
 
@@ -46,53 +52,46 @@ testbench; RTL of every unit at full size, frozen at caa0cf1; scan in every
 flop of both levels, stitched by location, with a shift simulation through
 every chain; constraints for the func and shift modes at both levels; the
 approved cell list and its check; floorplan, macro, pin, power-grid, clock
-and route ECO scripts; the partition from synthesis to GDS, meeting setup,
-hold, slew, load and clock checks at sign-off, with DRC, LVS, antenna, IR,
-crossings, equivalence and coverage passing in its first whole sign-off
-run; the four-state reset check; flat timing and target checks.
+and route ECO scripts; the partition from synthesis to GDS, signed off by
+a whole `signoff` run (`runs/signoff.csv` recorded); the four-state reset
+check; flat timing and target checks.
 
 Open:
 
 - The die is 8.657 mm2 against 7.0 mm2 (`floorplan_die_area` in
-  `signoff/pending`). The design has about 48,600 cells a partition and
-  58,000 at the top after layout, against 27,000 and 24,000 planned, so the
+  `signoff/pending`). The design has about 48,900 cells a partition and
+  64,000 at the top after layout, against 27,000 and 24,000 planned, so the
   cap needs a smaller design, not a tighter floorplan. `LANES` stays at 2:
   one lane would come nearer 132,000 cells but cannot reach the throughput
   goal of 2,000 records per 1,000 cycles.
-- The top misses setup by 2.0 ns in the transform's coefficient staging
-  after its route ECO (`flow_timing` in `signoff/pending`), with weak
-  buffers on long spine wires and 0.45 ns of clock skew against the path,
-  and one of its two routes with scan ended with 55 router violations
-  (`flow_routing`, `runs/top-route.rst`). The partitions' clock pins
-  cannot be tapped early enough to line their port registers up with the
-  top's (up to about 0.8 ns apart), and the placer puts the Kalman filter
-  at the west end of the spine, against the floorplan (finding R10).
+- The top is not signed off and has had no whole sign-off run on its
+  current layout (`filbert_iex:*` rows in `signoff/pending`). The partition
+  clock chains, taps legalized alone, high repair effort and boundary
+  diodes took one run to -0.138 ns after the route ECO with a clean route,
+  antenna, electrical and clock checks passing at sign-off, and 2.17% hold
+  buffers. With the signed-off partition the tree builder's latency to the
+  top's registers came out at 1.7 ns instead of 2.5 ns, which leaves the
+  partitions' port registers about 1.2 ns behind the top's, and detailed
+  routing ended with about 1,800 to 2,900 violations on Metal5 and
+  TopMetal1 along the spine (`flow_routing`, `flow_timing`). A step that
+  delays the top's tree to meet the partitions brought setup to +0.039 ns
+  but did not route clean either, and was not kept. Both are in
+  `runs/top-clock-alignment.rst`.
+- The placer puts the Kalman filter at the west end of the spine, against
+  the floorplan (finding R10).
 - The SRAM clock advance misses its window on the routed partition
-  (`sram_advance` in `signoff/pending`).
-- The partition's first whole sign-off run (commit caa0cf1, before the
-  row-select copy) failed `slack` (-0.156 ns on two bank write-data
-  endpoints, since met on a951a4d), `gatesim` (a bench check in reset that
-  a netlist from a random start could not meet before its first clock edge,
-  since changed; 20 of 20 pass), `mutants` (83.3% of 30, five survivors)
-  and `record` (no `runs/signoff.csv` yet).
-- The top's first whole sign-off run (flow of commit 297b048) failed
-  `slack` (-2.197 ns), `electrical`, `antenna` (18 nets into the
-  partitions' input pins), `lvs` (the partition is not yet signed off),
-  `rtl` (295 registers undecided in the scheduler's divider) and `gatesim`
-  (the partition's `fifo_bound` assertion fires from a random start before
-  the reset reaches it); `structure` and `equiv` were mended in its
-  configuration since. Each miss stands in `signoff/pending`, and
-  `runs/signoff-first-runs.rst` keeps the report lines.
-- Surviving mutants that the bench does not catch, with the reason found:
-  the top ring node's `source_idle` (only a table write waiting for the
-  scheduler would show it), `&channel_ready` in the ports' opening (the
-  early beats wait in the top's input registers), a centroid slot that
-  stays open (needs a repeated line index), `pin_update` stuck at 1 and
-  `held_valid` never reset (thought equivalent at the ports).
-- Hold buffers at the top are 3.05% of its cell area against 2%
-  (`targets_hold_buffers` in `signoff/pending`); the partition's are 0.72%.
-
-## Building and testing
+  (`sram_advance`); `runs/partition-signoff.rst` gives the causes found.
+  The banks' input hold is met at sign-off.
+- Surviving mutants, with the reason found: in the partition, the
+  centroid's result age (`res_age[2]` stuck at 0, which moves only the
+  loop monitor's start by up to 4 cycles) and the position queue's target
+  search (`needs_pixels[2]`, which changes only a read address that is
+  read again before use); at the top, `&channel_ready` in the ports'
+  opening (the early beats wait in the top's input registers).
+- Weaknesses: small changes of the flow move slack by tenths of a ns at
+  both levels, and the tree builder's latency at the top by 0.8 ns; each
+  level's IR drop is fed over all its top-layer pins, which shows little;
+  `check_floorplan` and `check_targets` overlap.
 
 ## Building and testing
 
