@@ -11,6 +11,10 @@ times under the top level (`filbert_iex`).
 
 ![Partition layout, cells and banks](runs/iex_channel_layout.png)
 
+The picture is the signed-off partition (flow of commit 4b0b453): five
+banks in a column on the east side, the lanes and units tinted by unit.
+The top's pictures in runs/ come from the flow of commit 297b048.
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review record is
 [doc/design_review.rst](doc/design_review.rst).
