@@ -3,7 +3,8 @@ Partition sign-off on its current layout
 
 The partition was rebuilt from synthesis to GDS with the tap buffers
 legalized alone and the repair at high effort (commit 4b0b453; the flow's
-report read setup +0.055 ns and hold +0.081 ns on nominal wires), and
+report read setup +0.055 ns and hold +0.081 ns on nominal wires), built
+with ``make TOOL_THREADS=6 final-channel abstract-channel``, and
 ``signoff run signoff/iex_channel.toml --record`` was run whole on it::
 
    PASS  lock, design, size, placement, structure, grid, antenna, macros,
@@ -58,3 +59,7 @@ and was not kept. What the trials showed:
 The item stays open (``sram_advance`` in ``signoff/pending``). The banks'
 input hold is met by the advance that is there: sign-off's hold slack is
 +0.112 ns.
+
+The layout repeats exactly only at the thread count it was built with:
+``make`` builds at eight threads by default, as continuous integration
+does, and gives a partition that has not had a sign-off run.
