@@ -60,6 +60,6 @@ The item stays open (``sram_advance`` in ``signoff/pending``). The banks'
 input hold is met by the advance that is there: sign-off's hold slack is
 +0.112 ns.
 
-The layout repeats exactly only at the thread count it was built with:
-``make`` builds at eight threads by default, as continuous integration
-does, and gives a partition that has not had a sign-off run.
+A clean eight-thread build of the same commit, as continuous integration
+makes it, gave the same DEF and netlist, so the signed-off layout is what
+``make final-channel`` builds.
