@@ -57,7 +57,7 @@ CHANNEL_ROUTED := 1
 
 # Layout scripts: each level's own, and those that both share
 FLOW_SCRIPTS := $(sort $(wildcard $(ROOT)/flow/scripts/*.tcl))
-SHARED_SCRIPTS := $(filter-out %/abstract.tcl %/export_def.tcl %/stage_report.tcl,\
+SHARED_SCRIPTS := $(filter-out %/abstract.tcl %/export_def.tcl %/stage_report.tcl %/final_report.tcl,\
     $(filter-out $(ROOT)/flow/scripts/channel_% $(ROOT)/flow/scripts/top_%,$(FLOW_SCRIPTS)))
 CHANNEL_SCRIPTS := $(filter $(ROOT)/flow/scripts/channel_%,$(FLOW_SCRIPTS)) $(SHARED_SCRIPTS)
 TOP_SCRIPTS := $(filter $(ROOT)/flow/scripts/top_%,$(FLOW_SCRIPTS)) $(SHARED_SCRIPTS)
@@ -277,7 +277,8 @@ $(TOP_ECO)/5_2_route.odb: $(STAMPS)/eco-top.sum
 
 final-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 
-$(STAMPS)/final-top.sum: $(TOP_ECO)/5_2_route.odb flow/filbert_iex/config.mk $(CHANNEL_DIR)/final.gds FORCE
+$(STAMPS)/final-top.sum: $(TOP_ECO)/5_2_route.odb flow/filbert_iex/config.mk flow/scripts/final_report.tcl \
+        $(CHANNEL_DIR)/final.gds FORCE
 	$(content_stamp)
 
 $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds &: $(STAMPS)/final-top.sum

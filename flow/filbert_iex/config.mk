@@ -105,3 +105,4 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(IEX_ROOT)/flow/scripts/top_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(IEX_ROOT)/flow/scripts/final_report.tcl

@@ -12,11 +12,19 @@ set ::clock_tree_built $::env(IEX_TREE_BUILT)
 read_sdc $::env(IEX_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set routed [expr {[info exists ::env(IEX_ROUTED)] && $::env(IEX_ROUTED)}]
+set extracted 0
 if {$routed} {
+    # A layout with shorts cannot be extracted: the figures then come from
+    # the global routes, and the timing counts as not met.
     set spef [file rootname $::env(IEX_ODB)].report.spef
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
+    if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules} message]} {
+        puts "extraction: refused ($message), timed on the global routes"
+        estimate_parasitics -global_routing
+    } else {
+        write_spef $spef
+        read_spef $spef
+        set extracted 1
+    }
 } else {
     estimate_parasitics -placement
 }
@@ -72,7 +80,7 @@ if {$routed} {
     puts [format "routing: %d router DRC violations, %d nets without wires" $drc_count $open_nets]
 
     set failures {}
-    if {$setup_wns < 0 || $hold_wns < 0} {
+    if {$setup_wns < 0 || $hold_wns < 0 || !$extracted} {
         lappend failures flow_timing
     }
     if {$drc_count > 0 || $open_nets > 0} {
