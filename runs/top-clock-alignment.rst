@@ -117,3 +117,9 @@ extraction keeps no parasitics on a layout with shorts. The step was not
 kept. The route's convergence, not the timing, is what stands between the
 top and a sign-off run; its global route left 54 to 100 gcell edges over
 capacity at the FIFO channel, against 28 in the run that routed clean.
+
+The final stage then stopped, since extraction keeps no parasitics on a
+layout with shorts. It now times such a layout on its global routes: the
+last route's stage report read 62,537 cells, setup -2.114 ns and hold
+-0.001 ns there, with 1,717 router violations after the route ECO, and
+listed both misses as pending.

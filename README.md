@@ -77,7 +77,9 @@ Open:
   top's registers came out at 1.7 ns instead of 2.5 ns, which leaves the
   partitions' port registers about 1.2 ns behind the top's, and detailed
   routing ended with about 1,800 to 2,900 violations on Metal5 and
-  TopMetal1 along the spine (`flow_routing`, `flow_timing`). A step that
+  TopMetal1 along the spine (`flow_routing`, `flow_timing`). Such a
+  layout cannot be extracted, so the final stage then times the top on its
+  global routes (setup -2.114 ns, hold -0.001 ns) and lists both misses. A step that
   delays the top's tree to meet the partitions brought setup to +0.039 ns
   but did not route clean either, and was not kept. Both are in
   `runs/top-clock-alignment.rst`.
