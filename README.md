@@ -43,7 +43,7 @@ signoff/iex_channel.toml` ends in SIGNOFF PASS (30 checks passed). The top
 | die | within 7.0 mm2, about 1.2:1, 62% start | 8.657 mm2, 3154.56 x 2744.28 um, 1.150:1, fixed at RTL freeze with scan flops counted (listed in `signoff/pending`) | `doc/plan.rst`, Outline at RTL freeze |
 | instances outside the approved list | none | none in the netlists, DEFs and GDS of both levels | `make check-cells` |
 | static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.049% VDD, 0.043% VSS, fed over all its TopMetal1 pins; top 0.07% VDD, 0.09% VSS at the top level alone (flow of commit 297b048), fed over all its TopMetal2 pins | `runs/partition-signoff.rst`, `runs/signoff-first-runs.rst` |
-| hold buffers | under 2% of cell area | partition 0.39%; top 2.17% on the trial partition's run (listed in `signoff/pending`) | `make check-targets` |
+| hold buffers | under 2% of cell area | partition 0.39%; top 2.03% on the last route (2.17% on the trial partition's run), listed in `signoff/pending` | `make check-targets` |
 | DRC, LVS, antennas | clean | partition: clean at sign-off; top: antenna clean at sign-off on the trial partition's run (18 nets before the boundary diodes), router clean there but not on the signed-off partition's runs (listed in `signoff/pending`), LVS not run since | `runs/partition-signoff.rst`, `runs/top-clock-alignment.rst` |
 | SRAM clock advance | 0.85 to 1.2 ns slow, 0.37 ns fast | 0.56 to 1.25 ns slow, bank 2 alone inside (listed in `signoff/pending`) | `make check-sram-advance` |
 | coverage | 90% of lines and branches | partition 99.19% lines, 97.94% branches; top 98.8% and 96.2% | sign-off `coverage` |
