@@ -40,6 +40,10 @@ export CORE_AREA = 0.96 3.78 3153.60 2740.50
 export IEX_UTILIZATION = 62
 export IEX_CHANNEL_WIDTH = 15
 export IEX_FIFO_CHANNEL = 150
+# With the banks flush with the partitions, the 10 um between the banks of
+# the lower row was the only way on from the channel between the lower
+# partitions: 82 nets against 28 tracks there, and global routing stopped.
+export IEX_FIFO_GAP = 60
 export MAKE_TRACKS = $(IEX_ROOT)/flow/scripts/tracks.tcl
 export FASTROUTE_TCL = $(IEX_ROOT)/flow/scripts/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2

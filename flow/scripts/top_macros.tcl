@@ -54,16 +54,25 @@ set spine_bottom $height
 set spine_top [expr {$die_height - $height}]
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 
-# FIFO banks as two facing rows in the middle of the spine, pins toward a
-# shared channel. The ID banks (0 and 2) take the east side, nearer the
-# merger, and the position banks (1 and 3) the west side.
+# FIFO banks as two facing rows along the spine's edges, each flush with the
+# partitions beside it and its pins toward the channel in between. The ID
+# banks (0 and 2) take the east side, nearer the merger, and the position
+# banks (1 and 3) the west side.
+# With the rows in the middle of the spine, the top's cells also filled the
+# strips between the rows and the partitions, and nets between those and
+# the channel crossed the banks, over which only Metal5 and TopMetal1 are
+# free: global routing overflowed there, and most of the detailed router's
+# violations (Metal5 and TopMetal1 shorts and spacing) lay over the banks.
 set slots {
     1 {west upper R0}
     0 {east upper R0}
     3 {west lower MX}
     2 {east lower MX}
 }
-set gap [expr {2 * [lindex $::env(MACRO_PLACE_HALO) 0]}]
+# The gap between the banks of a row continues the channel between the
+# lower partitions, up which the south ports' nets and the partitions'
+# clock chains run: IEX_FIFO_GAP um wide, and at least the two halos.
+set gap [expr {max(2 * [lindex $::env(MACRO_PLACE_HALO) 0], $::env(IEX_FIFO_GAP))}]
 set found 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -73,10 +82,13 @@ foreach inst [$block getInsts] {
     lassign [dict get $slots $index] side row orientation
     lassign [size_of $inst] width height
     set x [expr {$side eq "west" ? $die_width / 2 - $gap / 2 - $width : $die_width / 2 + $gap / 2}]
-    set half_channel [expr {$::env(IEX_FIFO_CHANNEL) / 2.0}]
-    set y [expr {$row eq "upper" ? $spine_middle + $half_channel : $spine_middle - $half_channel - $height}]
+    set halo_y [lindex $::env(MACRO_PLACE_HALO) 1]
+    if {$row eq "upper"} {
+        set y [snap [expr {$spine_top - $halo_y - $height}] $row_height]
+    } else {
+        set y [expr {ceil(($spine_bottom + $halo_y) / $row_height - 1e-6) * $row_height}]
+    }
     set x [snap $x $site_width]
-    set y [snap $y $row_height]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     incr found
