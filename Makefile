@@ -405,7 +405,8 @@ define density_map
 	    $(foreach unit,$(4),--unit '$(unit)')
 endef
 
-pictures: runs/iex_channel_layout.png runs/filbert_iex_layout.png runs/filbert_iex_density.png
+pictures: runs/iex_channel_layout.png runs/filbert_iex_layout.png runs/filbert_iex_density.png \
+    runs/filbert_iex_congestion.png
 
 runs/iex_channel_layout.png: $(CHANNEL_DIR)/final.def scripts/density_map.py
 	$(call density_map,$<,$@,$(CELL_LEF) $(call macro_lefs,$(CHANNEL_MACROS)),$(CHANNEL_UNITS_TINT),--bin 8)
@@ -415,6 +416,13 @@ runs/filbert_iex_layout.png: $(TOP_DIR)/final.def scripts/density_map.py
 
 runs/filbert_iex_density.png: $(TOP_DIR)/place.def scripts/density_map.py
 	$(call density_map,$<,$@,$(TOP_PICTURE_LEFS),$(TOP_UNITS_TINT),--bin 10 --crop)
+
+# Global routing's congested gcell edges and the detailed router's
+# violations of the top
+TOP_REPORTS := $(TOP_DIR)/reports/ihp-sg13g2/filbert_iex/base
+runs/filbert_iex_congestion.png: $(TOP_RESULTS)/5_2_route.odb scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py $(TOP_REPORTS)/congestion.rpt $@ --drc $(TOP_REPORTS)/5_route_drc.rpt \
+	    --die $(wordlist 3,4,$(shell grep '^export DIE_AREA' flow/filbert_iex/config.mk | cut -d= -f2))
 
 # Continuous integration: both levels from a clean build to GDS, their
 # checks, early sign-off and equivalence of the final netlists, each step timed
