@@ -24,6 +24,20 @@ repair_routed_timing \
     -design_args [list -cap_margin $::env(IEX_CAP_MARGIN) -slew_margin $::env(IEX_SLEW_MARGIN)] \
     -route_args [list -droute_end_iter 64]
 
+# Antenna margin
+# Sign-off reads the layout again from its DEF, and on the top it counted
+# one net at a ratio of 200.56 against 200 where this check had found none.
+# Where IEX_ANTENNA_MARGIN is set, nets within that many percent of a limit
+# get diodes too, and the router runs again.
+if {[info exists ::env(IEX_ANTENNA_MARGIN)] && $::env(IEX_ANTENNA_MARGIN) ne ""} {
+    for {set round 1} {$round <= 3} {incr round} {
+        if {![repair_antennas -ratio_margin $::env(IEX_ANTENNA_MARGIN)]} {
+            break
+        }
+        detailed_route -droute_end_iter 64
+    }
+}
+
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
