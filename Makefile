@@ -164,10 +164,22 @@ ECO_HOLD_MARGIN := 0.05
 ECO_CAP_MARGIN := 15
 ECO_SLEW_MARGIN := 10
 ECO_SETTINGS := $(OUT)/stamps/eco-settings.txt
+# At the top, nets within 10% of an antenna limit get diodes or jumpers
+# too, since sign-off read one net above the limit where the flow's check
+# found none. It gave 30 jumpers and 3 diodes, but not that net
+# (u_channel3/pos_data[39], 200.56 against 200 on Metal4 at sign-off), which
+# the flow's check reads as protected by its diode on Metal5.
+ECO_ANTENNA_MARGIN_TOP := 10
+# The top's long spine wires read up to 0.15 ns worse at sign-off, with 1.12
+# times the nominal capacitance, than in the ECO's nominal reading (two
+# paths at -0.065 and -0.072 ns where the ECO read +0.072 ns), so its setup
+# repair aims that much higher. Private, so that the partition's ECO, when
+# built on the way, keeps its own margin.
+ECO_SETUP_MARGIN_TOP := 0.2
 
 $(ECO_SETTINGS): FORCE
 	@mkdir -p $(@D)
-	@echo "$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SLEW_MARGIN)" > $@.new
+	@echo "$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_ANTENNA_MARGIN_TOP) $(ECO_SETUP_MARGIN_TOP)" > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 eco-channel: $(CHANNEL_ECO)/5_2_route.odb
@@ -271,9 +283,10 @@ $(STAMPS)/eco-top.sum: $(TOP_RESULTS)/5_2_route.odb tools/route_eco.tcl tools/to
         constraints/filbert_iex.sdc $(LIB)/dont_use.txt $(CHANNEL_VIEW_FILES) $(ECO_SETTINGS) FORCE
 	$(content_stamp)
 
+$(TOP_ECO)/5_2_route.odb: private ECO_SETUP_MARGIN = $(ECO_SETUP_MARGIN_TOP)
 $(TOP_ECO)/5_2_route.odb: $(STAMPS)/eco-top.sum
 	$(call route_eco,$(TOP_RESULTS)/5_2_route.odb,$(ROOT)/constraints/filbert_iex.sdc,\
-	    $(TOP_LIBS_slow),$(TOP_LIBS_fast),$@,$(TOP_ECO)/5_1_grt.sdc,$(TOP_DIR)/eco.log)
+	    $(TOP_LIBS_slow),$(TOP_LIBS_fast),$@,$(TOP_ECO)/5_1_grt.sdc,$(TOP_DIR)/eco.log,$(ECO_ANTENNA_MARGIN_TOP))
 
 final-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 
@@ -434,7 +447,7 @@ ci-flow:
 	@mkdir -p $(OUT)
 	@start=$$(date +%s); for step in $(CI_STEPS); do \
 	    begin=$$(date +%s); \
-	    $(MAKE) --no-print-directory $$step || { echo "ci-flow: $$step failed"; exit 1; }; \
+	    $(MAKE) --no-print-directory -j1 $$step || { echo "ci-flow: $$step failed"; exit 1; }; \
 	    echo "ci-flow: $$step took $$(( $$(date +%s) - begin )) s"; \
 	done; echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"
 
