@@ -5,19 +5,30 @@ SIGNOFF_CORES ?= 12
 # Coverage runs from RTL freeze on
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 
-.PHONY: test bench-signoff cases-check signoff signoff-channel signoff-top
+.PHONY: test bench-signoff bench-signoff-top bench-signoff-channel cases-check signoff signoff-channel signoff-top
 
 # Committed cases must be exactly what the model writes
 cases-check: model-cases
 	git diff --exit-code --stat -- tests/cases
 
-bench-signoff:
-	$(SIGNOFF) run signoff/filbert_iex.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(OUT)/signoff/filbert_iex.function
-	$(SIGNOFF) run signoff/iex_channel.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(OUT)/signoff/iex_channel.function
+# Each level's function checks in a folder of their own, so that both can
+# run beside the flow
+TEST_CORES ?= 4
+bench-signoff: bench-signoff-top bench-signoff-channel
+
+bench-signoff-top:
+	$(SIGNOFF) run signoff/filbert_iex.toml --only $(SIGNOFF_FUNCTION) -j $(TEST_CORES) --out $(OUT)/signoff/filbert_iex.function
+
+bench-signoff-channel:
+	$(SIGNOFF) run signoff/iex_channel.toml --only lock,design,bench,coverage -j $(TEST_CORES) --out $(OUT)/signoff/iex_channel.function
 
 # The summary line is reached only when every step passed, since make stops
-# at the first failure
-test: cases-check bench-signoff ci-flow check-cells-cases check-floorplan-cases
+# at the first failure. The two function runs (each compiles the bench, about
+# 17 minutes) and the flow run side by side: the flow's tools keep their
+# pinned thread count, so their results do not depend on the load.
+test: cases-check
+	$(MAKE) --no-print-directory -j 3 bench-signoff-top bench-signoff-channel ci-flow
+	$(MAKE) --no-print-directory check-cells-cases check-floorplan-cases
 	@echo "make test: 5 passed, 0 failed"
 
 # Whole sign-off
