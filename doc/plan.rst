@@ -638,12 +638,24 @@ Top
      - north edge, east half
 
 So the west copies bring their pins to the spine's west end and the east
-copies to its east end. The FIFO banks form two facing rows in the middle of
-the spine, the upper row R0 and the lower row MX, around a 150 um pin channel
-that holds the transform. The ID banks (0 and 2) take the east side, nearer
-the merger, and the position banks (1 and 3) the west side. The fiducial
-table is placed R0 in the middle of the west end, clear of the FIFO channel's
-mouth and of the input registers by the west pins.
+copies to its east end. The FIFO banks form two facing rows along the
+spine's edges, each flush with the partitions beside it (one halo away), the
+upper row R0 and the lower row MX, with their pins toward the channel
+between them, which holds the transform. The banks of a row stand 60 um
+apart, in line with the channel between the lower partitions, up which the
+south ports' nets and the partitions' clock chains run. The ID banks (0 and
+2) take the east side, nearer the merger, and the position banks (1 and 3)
+the west side. The fiducial table is placed R0 in the middle of the west
+end, clear of the FIFO channel's mouth and of the input registers by the
+west pins.
+
+The rows first stood in the middle of the spine around a 150 um channel.
+The top's cells then also filled the strips between the rows and the
+partitions, and each net between a strip and the channel crossed a bank,
+over which only Metal5 and TopMetal1 are free: detailed routing ended with
+1,818 violations over the banks. With the rows at the edges it routes clean
+(runs/top-floorplan.rst). The spine's least height (two rows and a 150 um
+channel) stands as before.
 
 .. list-table::
    :header-rows: 1

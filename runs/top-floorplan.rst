@@ -84,6 +84,50 @@ repair closed the paths between them: setup -0.019 ns after the tree and
 +0.357 ns after the repair at global route, with 1,190 and 161 hold
 buffers after the tree and 437 after global routing.
 
+Sign-off on this layout
+-----------------------
+
+Checks of ``signoff run signoff/filbert_iex.toml`` run with ``--only`` on
+this layout (flow of commit fe6d374): placement, grid, macros, parasitics,
+corners, routing, power (29.0 mW on the workload), IR (0.147%, 1.76 mV, fed over
+the TopMetal2 pins),
+clocks, sdc, constrained and exceptions passed; electrical passed; LVS
+passed 12 of 13 items and stopped at the partition (no whole run of the
+partition in the same build folder yet); antenna found one net; slack
+missed on two paths::
+
+   fail setup/func/slow_1p08V_125C: -0.064632 ns (at least 0), u_channel0/fid_res_m0[12]
+        to u_fiducial_scheduler.entry[0][61]$_DFF_PP0_/D; 2 of 13386 endpoints miss
+   fail output_setup/func/slow_1p08V_125C: -0.071822 ns (at least 0),
+        u_fiducial_scheduler.g_slot[4].my[10]$_DFF_PP0_/Q to scan_out[9]; 2 of 220 endpoints miss
+   fail nets: 1 nets break an antenna rule: net6251 on Metal4 at u_channel3/pos_data[39]
+        (ratio 200.56, at most 200.00)
+
+Both paths cross most of the spine (the scheduler stands at the east end,
+``scan_out`` and ``u_channel0`` at the west), and both read +0.072 ns or
+better in the route ECO, whose nominal extraction gives the long wires
+less capacitance than sign-off's slow corner (1.12 times nominal). The top's
+route ECO now aims 0.2 ns above setup (``ECO_SETUP_MARGIN_TOP``), and nets
+within 10% of an antenna limit get diodes or jumpers
+(``ECO_ANTENNA_MARGIN_TOP``). On that flow (commit b28294f) the ECO kept two
+rounds and read +0.076 ns (it stopped short of the 0.2 ns aim), and
+``--only antenna,slack,electrical,routing`` gave::
+
+   PASS  routing      6 of 6 items passed
+   PASS  slack        45 of 46 items passed (the 46th: the pending row, since removed)
+         figures: setup_slack_ns=0.11209 hold_slack_ns=0.10443
+   OPEN  antenna      0 of 1 items passed
+         fail nets: 1 nets break an antenna rule: net6251 on Metal4 at u_channel3/pos_data[39]
+         (ratio 200.56, at most 200.00)
+
+The antenna repair gave 30 jumpers and 3 diodes to other nets but did not
+reach net6251: its diode beside the partition input is joined on Metal5,
+and the flow's own antenna check reads the net as protected there. It is
+listed in ``signoff/pending``. The same flow has 65,391 cells and 3.79% of
+the top's cell area in hold buffers (``make check-targets``; 1,351 after
+the tree, 437 after global routing and 2,795 in the route ECO, most on scan
+data pins), against 2%, also listed.
+
 Tree alignment, tried again
 ---------------------------
 
