@@ -13,7 +13,10 @@ times under the top level (`filbert_iex`).
 
 The picture is the signed-off partition (flow of commit 4b0b453): five
 banks in a column on the east side, the lanes and units tinted by unit.
-The top's pictures in runs/ come from the flow of commit 297b048.
+The top's pictures in runs/ (layout, placement density, and the global
+route's congestion with the router's violations) come from the flow of
+commit fe6d374, the same layout as b28294f but for the route ECO; the
+congestion map of the route before the FIFO rows moved is kept beside it.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review record is
@@ -26,8 +29,8 @@ commit caa0cf1. Two changes came after freeze, each with its reason: a copy
 of the bank select for each row (a951a4d, from a sign-off slack report) and
 assertions that wait for the first reset (a5fd26a, from the top's failing
 gatesim; the netlist is unchanged). The partition's figures come from the
-flow of commit 4b0b453, the top's from the runs that
-`runs/top-clock-alignment.rst` names.
+flow of commit 4b0b453, the top's from the flow of commit b28294f
+(`runs/top-floorplan.rst`).
 
 The partition `iex_channel` is signed off: `signoff run
 signoff/iex_channel.toml` ends in SIGNOFF PASS (30 checks passed). The top
@@ -35,16 +38,16 @@ signoff/iex_channel.toml` ends in SIGNOFF PASS (30 checks passed). The top
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 6.45 ns | partition at sign-off: setup +0.261 ns, hold +0.112 ns; top, flow's report after the route ECO: -0.138 ns on a trial partition, not repeated on the signed-off one (listed in `signoff/pending`) | `runs/partition-signoff.rst`, `runs/top-clock-alignment.rst` |
+| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 6.45 ns | partition at sign-off: setup +0.261 ns, hold +0.112 ns; top at sign-off (`--only slack`): setup +0.112 ns, hold +0.104 ns | `runs/partition-signoff.rst`, `runs/top-floorplan.rst` |
 | throughput, sustained workload | 2,000 records per 1,000 cycles | 2,000 | bench `+test=workload` |
 | end to end, last pixel of a line to its last record | 320 cycles | 271 | bench `+test=workload` |
 | fiducial loop | 160 cycles | 122 | bench `+test=fiducial` |
-| planned size | about 132,000 cells | synthesis 39,269 a partition; after layout 48,870 a partition and about 64,000 at the top | partition sign-off `size`, `make final-top` |
+| planned size | about 132,000 cells | synthesis 39,269 a partition; after layout 48,870 a partition and 65,391 at the top | partition sign-off `size`, `make final-top` |
 | die | within 7.0 mm2, about 1.2:1, 62% start | 8.657 mm2, 3154.56 x 2744.28 um, 1.150:1, fixed at RTL freeze with scan flops counted (listed in `signoff/pending`) | `doc/plan.rst`, Outline at RTL freeze |
 | instances outside the approved list | none | none in the netlists, DEFs and GDS of both levels | `make check-cells` |
-| static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.049% VDD, 0.043% VSS, fed over all its TopMetal1 pins; top 0.07% VDD, 0.09% VSS at the top level alone (flow of commit 297b048), fed over all its TopMetal2 pins | `runs/partition-signoff.rst`, `runs/signoff-first-runs.rst` |
-| hold buffers | under 2% of cell area | partition 0.39%; top 2.03% on the last route (2.17% on the trial partition's run), listed in `signoff/pending` | `make check-targets` |
-| DRC, LVS, antennas | clean | partition: clean at sign-off; top: antenna clean at sign-off on the trial partition's run (18 nets before the boundary diodes), router clean there but not on the signed-off partition's runs (listed in `signoff/pending`), LVS not run since | `runs/partition-signoff.rst`, `runs/top-clock-alignment.rst` |
+| static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.049% VDD, 0.043% VSS, fed over all its TopMetal1 pins; top 0.147% (1.76 mV) at the top level alone (flow of commit fe6d374), fed over all its TopMetal2 pins | `runs/partition-signoff.rst`, `runs/top-floorplan.rst` |
+| hold buffers | under 2% of cell area | partition 0.39%; top 3.79% (listed in `signoff/pending`) | `make check-targets` |
+| DRC, LVS, antennas | clean | partition: clean at sign-off; top: router clean, one antenna net at 200.56 against 200 (listed in `signoff/pending`), LVS and DRC see below | `runs/partition-signoff.rst`, `runs/top-floorplan.rst` |
 | SRAM clock advance | 0.85 to 1.2 ns slow, 0.37 ns fast | 0.56 to 1.25 ns slow, bank 2 alone inside (listed in `signoff/pending`) | `make check-sram-advance` |
 | coverage | 90% of lines and branches | partition 99.19% lines, 97.94% branches; top 98.8% and 96.2% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 control | partition 93.3% (28 of 30), control 100%; top 96.7% (29 of 30), control 80% | sign-off `mutants` |
@@ -64,25 +67,22 @@ Open:
 
 - The die is 8.657 mm2 against 7.0 mm2 (`floorplan_die_area` in
   `signoff/pending`). The design has about 48,900 cells a partition and
-  64,000 at the top after layout, against 27,000 and 24,000 planned, so the
+  65,400 at the top after layout, against 27,000 and 24,000 planned, so the
   cap needs a smaller design, not a tighter floorplan. `LANES` stays at 2:
   one lane would come nearer 132,000 cells but cannot reach the throughput
   goal of 2,000 records per 1,000 cycles.
-- The top is not signed off and has had no whole sign-off run on its
-  current layout (`filbert_iex:*` rows in `signoff/pending`). The partition
-  clock chains, taps legalized alone, high repair effort and boundary
-  diodes took one run to -0.138 ns after the route ECO with a clean route,
-  antenna, electrical and clock checks passing at sign-off, and 2.17% hold
-  buffers. With the signed-off partition the tree builder's latency to the
-  top's registers came out at 1.7 ns instead of 2.5 ns, which leaves the
-  partitions' port registers about 1.2 ns behind the top's, and detailed
-  routing ended with about 1,800 to 2,900 violations on Metal5 and
-  TopMetal1 along the spine (`flow_routing`, `flow_timing`). Such a
-  layout cannot be extracted, so the final stage then times the top on its
-  global routes (setup -2.114 ns, hold -0.001 ns) and lists both misses. A step that
-  delays the top's tree to meet the partitions brought setup to +0.039 ns
-  but did not route clean either, and was not kept. Both are in
-  `runs/top-clock-alignment.rst`.
+- The top is not signed off. With the FIFO rows moved to the spine's
+  edges it routes with no router violation, and on the flow of commit
+  b28294f sign-off's slack (setup +0.112 ns, hold +0.104 ns), electrical,
+  clocks, routing, power, IR and the other layout and timing checks pass
+  when run with `--only` (`runs/top-floorplan.rst`). Open:
+  one antenna net at 200.56 against 200, whose diode is joined on Metal5
+  (`filbert_iex:antenna`), and hold buffers at 3.79% of the top's cell area
+  against 2% (`targets_top_hold_buffers`). The partitions' port registers
+  still see the clock about 1.2 ns after the top's registers; the repair
+  closes the paths between them, and a step that delayed the top's tree to
+  meet them gave no setup and five times the hold buffers, so it was not
+  kept.
 - The placer puts the Kalman filter at the west end of the spine, against
   the floorplan (finding R10).
 - The SRAM clock advance misses its window on the routed partition
@@ -97,7 +97,11 @@ Open:
 - Weaknesses: small changes of the flow move slack by tenths of a ns at
   both levels, and the tree builder's latency at the top by 0.8 ns; each
   level's IR drop is fed over all its top-layer pins, which shows little;
-  `check_floorplan` and `check_targets` overlap.
+  `check_floorplan` and `check_targets` overlap; the route ECO's nominal
+  extraction reads the top's long wires up to 0.15 ns better than
+  sign-off does, which the top's 0.2 ns setup aim covers only as far as
+  it reaches; the flow's antenna check and sign-off's differ on the net
+  left open.
 
 ## Building and testing
 
@@ -115,7 +119,8 @@ It checks the reference model and that the committed test cases are what it
 generates, runs `signoff run --only lock,design,bench,coverage` at both
 levels (with mutants at the top), shows the cell and floorplan checks
 failing on their bad inputs, and takes both levels from a clean build to
-GDS through the route ECO (`make ci-flow`), with the SRAM advance, target,
+GDS through the route ECO (`make ci-flow`, side by side with the two
+function runs), with the SRAM advance, target,
 scan shift and reset checks and their bad inputs, early sign-off, and
 equivalence of both final netlists with the RTL. A miss listed in
 `signoff/pending` is reported there and does not stop it.
