@@ -36,6 +36,39 @@ define flow
 	    $(4)
 endef
 
+# antenna_eco: ODB, ODB_OUT, LEFS, WORK_DIR
+# The place-and-route tool's antenna check reads a net as protected where
+# its diode is joined only on a higher metal; OpenROAD's checker, which
+# sign-off uses too, counts the lower metals without it. Up to three rounds:
+# the routed level goes out as DEF, OpenROAD lists the violated pins, and
+# each gets a diode under the net's wire on that layer and a new route. What
+# is left after three rounds is printed, and the layout goes on as it is.
+OPENROAD ?= openroad
+define antenna_eco
+	@mkdir -p $(strip $(4))
+	@rm -f $(strip $(4))/round*
+	@cp $(strip $(1)) $(strip $(4))/round0.odb
+	@for round in 1 2 3 4; do \
+	    previous=$(strip $(4))/round$$((round - 1)).odb; \
+	    IEX_ODB=$$previous IEX_DEF=$(strip $(4))/round$$round.def IEX_VERILOG=$(strip $(4))/round$$round.v \
+	    $(LAYPNR) -exit $(ROOT)/flow/scripts/export_def.tcl > $(strip $(4))/round$$round.def.log 2>&1 \
+	    || { tail -20 $(strip $(4))/round$$round.def.log; exit 1; }; \
+	    IEX_LEFS="$(3)" IEX_DEF=$(strip $(4))/round$$round.def IEX_ANTENNA_NETS=$(strip $(4))/round$$round.nets \
+	    $(OPENROAD) -threads $(TOOL_THREADS) -exit $(ROOT)/flow/scripts/antenna_nets.tcl \
+	    > $(strip $(4))/round$$round.nets.log 2>&1 || { tail -20 $(strip $(4))/round$$round.nets.log; exit 1; }; \
+	    test -f $(strip $(4))/round$$round.nets || { echo "antenna ECO: no list of nets in round $$round"; exit 1; }; \
+	    tail -1 $(strip $(4))/round$$round.nets.log; \
+	    if [ ! -s $(strip $(4))/round$$round.nets ]; then break; fi; \
+	    if [ $$round = 4 ]; then echo "antenna ECO: left after three rounds:"; cat $(strip $(4))/round$$round.nets; break; fi; \
+	    IEX_ODB=$$previous IEX_ANTENNA_NETS=$(strip $(4))/round$$round.nets IEX_ANTENNA_ROUND=$$round \
+	    IEX_ODB_OUT=$(strip $(4))/round$$round.odb IEX_DRC_OUT=$(dir $(strip $(2)))5_route_drc.rpt \
+	    $(LAYPNR) -threads $(TOOL_THREADS) -exit $(ROOT)/flow/scripts/antenna_eco.tcl > $(strip $(4))/round$$round.log 2>&1 \
+	    || { tail -20 $(strip $(4))/round$$round.log; exit 1; }; \
+	    grep -h "^antenna_eco:" $(strip $(4))/round$$round.log; \
+	done; \
+	last=$$(ls $(strip $(4))/round*.odb | sort -V | tail -1); cp $$last $(strip $(2))
+endef
+
 # export_def: ODB, DEF; the netlist goes beside the DEF
 define export_def
 	@IEX_ODB=$(1) IEX_DEF=$(2) IEX_VERILOG=$(basename $(2)).v $(LAYPNR) -exit $(ROOT)/flow/scripts/export_def.tcl > $(2).log 2>&1 \
