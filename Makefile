@@ -168,7 +168,8 @@ ECO_SETTINGS := $(OUT)/stamps/eco-settings.txt
 # too, since sign-off read one net above the limit where the flow's check
 # found none. It gave 30 jumpers and 3 diodes, but not that net
 # (u_channel3/pos_data[39], 200.56 against 200 on Metal4 at sign-off), which
-# the flow's check reads as protected by its diode on Metal5.
+# the flow's check reads as protected by its diode on Metal5. The antenna
+# ECO after it reads OpenROAD's checker, which counts as sign-off does.
 ECO_ANTENNA_MARGIN_TOP := 10
 # The top's long spine wires read up to 0.15 ns worse at sign-off, with 1.12
 # times the nominal capacitance, than in the ECO's nominal reading (two
@@ -176,10 +177,17 @@ ECO_ANTENNA_MARGIN_TOP := 10
 # repair aims that much higher. Private, so that the partition's ECO, when
 # built on the way, keeps its own margin.
 ECO_SETUP_MARGIN_TOP := 0.2
+# The repair pads every end that meets hold narrowly unless its margin is
+# just under zero: at the top, with 0.05 ns, it put 2,795 buffers on 109
+# ends that missed by 3 ps at most (flow of commit b28294f), mostly on scan
+# paths, and the top's hold buffers came to 3.79% of its cell area against
+# 2%. With -0.001 ns the same route took 3 buffers, and hold may miss by at
+# most that much in the ECO's reading. The partition keeps 0.05 ns.
+ECO_HOLD_MARGIN_TOP := -0.001
 
 $(ECO_SETTINGS): FORCE
 	@mkdir -p $(@D)
-	@echo "$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_ANTENNA_MARGIN_TOP) $(ECO_SETUP_MARGIN_TOP)" > $@.new
+	@echo "$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_ANTENNA_MARGIN_TOP) $(ECO_SETUP_MARGIN_TOP) $(ECO_HOLD_MARGIN_TOP)" > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 eco-channel: $(CHANNEL_ECO)/5_2_route.odb
@@ -280,13 +288,19 @@ TOP_ECO := $(TOP_DIR)/results/ihp-sg13g2/filbert_iex/eco
 eco-top: $(TOP_ECO)/5_2_route.odb
 
 $(STAMPS)/eco-top.sum: $(TOP_RESULTS)/5_2_route.odb tools/route_eco.tcl tools/tools.mk \
+        flow/scripts/antenna_nets.tcl flow/scripts/antenna_eco.tcl flow/scripts/export_def.tcl \
         constraints/filbert_iex.sdc $(LIB)/dont_use.txt $(CHANNEL_VIEW_FILES) $(ECO_SETTINGS) FORCE
 	$(content_stamp)
 
 $(TOP_ECO)/5_2_route.odb: private ECO_SETUP_MARGIN = $(ECO_SETUP_MARGIN_TOP)
+$(TOP_ECO)/5_2_route.odb: private ECO_HOLD_MARGIN = $(ECO_HOLD_MARGIN_TOP)
 $(TOP_ECO)/5_2_route.odb: $(STAMPS)/eco-top.sum
 	$(call route_eco,$(TOP_RESULTS)/5_2_route.odb,$(ROOT)/constraints/filbert_iex.sdc,\
-	    $(TOP_LIBS_slow),$(TOP_LIBS_fast),$@,$(TOP_ECO)/5_1_grt.sdc,$(TOP_DIR)/eco.log,$(ECO_ANTENNA_MARGIN_TOP))
+	    $(TOP_LIBS_slow),$(TOP_LIBS_fast),$(TOP_ECO)/5_2_route_timing.odb,$(TOP_ECO)/5_1_grt.sdc,\
+	    $(TOP_DIR)/eco.log,$(ECO_ANTENNA_MARGIN_TOP))
+	$(call antenna_eco,$(TOP_ECO)/5_2_route_timing.odb,$@,\
+	    $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(CHANNEL_VIEWS)/iex_channel.lef,\
+	    $(TOP_DIR)/antenna_eco)
 
 final-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 
