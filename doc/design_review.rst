@@ -37,7 +37,9 @@ Plan review
      - Ports stay closed until every partition is ready and all five nodes
        hold a fresh register copy; the Kalman start state loads from it.
      - bench ``+test=resets``: an access on every port in its first ready
-       cycle after each reset
+       cycle after each reset; in every run a pixel port takes its first
+       64 beats after a core reset without a stall, which fails when a port
+       opens before its partition is ready
    * - R3
      - A table write during a core reset looks taken but is lost; a read
        cannot return within one ``ring_clk`` cycle.

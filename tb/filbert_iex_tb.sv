@@ -413,6 +413,11 @@ module filbert_iex_tb;
   longint last_pixel_time  [4096];
   int     last_pixel_count [4096];
 
+  // A line cut short by tlast on beat cut_beat is a framing error, and the
+  // source then sends the same line again from beat 0
+  int cut_line [4] = '{-1, -1, -1, -1};
+  int cut_beat [4];
+
   function automatic logic [11:0] pixel(int channel, int line, int x);
     int key;
     key = channel << 22 | line << 10 | x;
@@ -456,6 +461,9 @@ module filbert_iex_tb;
         if (source_discard[c]) begin
           source_discard[c] = 0;
           source_beat[c] = 0;
+        end else if (source_line[c] == cut_line[c] && source_beat[c] == cut_beat[c]) begin
+          cut_line[c] = -1;
+          source_beat[c] = 0;
         end else if (source_beat[c] == 255) begin
           if (!source_restart[c]) begin
             if (last_pixel_count[source_line[c]] == 0 || cycle > last_pixel_time[source_line[c]]) begin
@@ -494,8 +502,33 @@ module filbert_iex_tb;
                      && !(cycle >= stall_from[c] && cycle < stall_to[c])
                      && random_below(100) >= gap_percent[c]) begin
           pix_tdata[c] <= pixel_word(c, source_line[c], source_beat[c]);
-          pix_tlast[c] <= source_beat[c] == 255;
+          pix_tlast[c] <= source_beat[c] == 255 || (source_line[c] == cut_line[c] && source_beat[c] == cut_beat[c]);
           pix_tvalid[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // After a core reset the line buffer is empty and no sweep can hold a
+  // write back, so a pixel port that has become ready takes the first 64
+  // beats of its source without lowering tready. A port that opened before
+  // its channel was ready would fill the top's input registers and close.
+  int  first_beats [4] = '{-1, -1, -1, -1};
+  bit  port_opened [4];
+
+  always @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (!rst_n) begin
+        first_beats[c] = 0;
+        port_opened[c] = 0;
+      end else if (first_beats[c] >= 0) begin
+        if (pix_tready[c]) begin
+          port_opened[c] = 1;
+          if (pix_tvalid[c]) first_beats[c]++;
+          if (first_beats[c] >= 64) first_beats[c] = -1;
+        end else if (port_opened[c]) begin
+          fail($sformatf("pix%0d_tready fell after %0d beats in the first line after a core reset", c, first_beats[c]));
+          first_beats[c] = -1;
         end
       end
     end
@@ -604,9 +637,27 @@ module filbert_iex_tb;
     return inten_tlast == want[156];
   endfunction
 
+  // Map lines of two empty slots, checked without the model
+  bit empty_lines = 0;
+  int empty_first = 0;
+
+  function automatic logic [31:0] empty_id(int line, int slot);
+    return 32'hE000_0000 | 32'(line) << 1 | 32'(slot);
+  endfunction
+
   task automatic check_beat();
     int global_beat, found;
     logic [191:0] want;
+    if (empty_lines) begin
+      for (int s = 0; s < 2; s++) begin
+        if (inten_tdata[96 * s +: 96] != {64'hFFFE_FFFE_FFFE_FFFE, empty_id(empty_first + out_beats, s)} || !inten_tlast) begin
+          fail($sformatf("empty map line %0d: record %0d is %h tlast %b", empty_first + out_beats, s,
+                         inten_tdata[96 * s +: 96], inten_tlast));
+        end
+      end
+      out_beats++;
+      return;
+    end
     if (!checking || out_beats >= param[current_segment][PARAM_BEATS]) begin
       fail($sformatf("unexpected output beat %h", inten_tdata));
       return;

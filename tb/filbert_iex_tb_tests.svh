@@ -140,6 +140,116 @@ task automatic test_fiducial();
   enter_segment(2);
   wait_segment(2, 5000);
   check_registers(2);
+
+  window_slots();
+endtask
+
+// Map lines of two empty slots each, from line first on, at most two
+// lines ahead of the pixels
+task automatic empty_map_run(int first, int lines);
+  int generation;
+  generation = map_generation;
+  for (int k = 0; k < lines && generation == map_generation; k++) begin
+    while (lines_received() < k - 2 && generation == map_generation) @(posedge clk);
+    #(DRIVE_NS);
+    for (int s = 0; s < 2; s++) cmap_tdata[64 * s +: 64] = {16'((first + k) << 4), 2'b01, 14'd0, empty_id(first + k, s)};
+    cmap_tlast = 1'b1;
+    cmap_tvalid = 1'b1;
+    @(posedge clk);
+    while (!(cmap_tready && rst_n) && generation == map_generation) @(posedge clk);
+    map_sent++;
+    #(DRIVE_NS);
+    cmap_tvalid = 1'b0;
+  end
+endtask
+
+// Window slots checked without the model
+// Only a bead patch in channel 0 is above the background, so every window
+// but the first has M0 = 0, and UPDATES counts every measurement as
+// rejected (bits 31:16) as long as the first stays below MIN_M0.
+//
+// Cut line: the first window (slot 0) covers 64 patch pixels of 64, and
+// channel 0 runs 300 cycles ahead of the others. Its source cuts the
+// window's last line just after the window and sends the line again. The
+// channel counts no line for the cut one, so the repeat carries the
+// window's last line index, and the closed slot must not take it. A slot
+// that did would send a second result while the other channels are still
+// open and lift M0 above MIN_M0.
+//
+// Result order: slots 1 and 2 hold one table entry given twice and close on
+// the same beat, and slot 6 closes on the next beat, while slot 2 still
+// waits. The channels send slot 2 before slot 6, so each gets its own
+// result and all seven measurements are made.
+task automatic window_slots();
+  int first, centre_x, centre_y, row, level, lines;
+  logic [31:0] entries [$];
+  first = 100;
+  centre_x = 40;
+  centre_y = first + 6;
+  row = first + 8;
+  level = 64;
+  lines = 16;
+  entries = '{centre_y << 10 | centre_x, row << 10 | 100, row << 10 | 100, row << 10 | 300,
+              row << 10 | 400, row << 10 | 500, row << 10 | 104, (row + 1000) % 4096 << 10 | 512};
+
+  for (int addr = TOP_X0_DX; addr < TOP_X0_DX + 4; addr++) ring_write(NODE_TOP, addr, 32'h0);
+  ring_write(NODE_TOP, TOP_REF0, 32'(first));
+  ring_write(NODE_TOP, TOP_KALMAN_EN, 32'h1);
+  ring_write(NODE_TOP, TOP_MIN_M0, 32'(100 * level));
+  ring_write(NODE_TOP, TOP_FID_COUNT, 32'(entries.size()));
+  for (int c = 0; c < 4; c++) begin
+    ring_write(c + 1, CH_START_LINE, 32'(first));
+    ring_write(c + 1, CH_BACKGROUND, c == 0 ? 32'h800 : 32'hFFF);
+  end
+
+  // Core reset with the sources held; background pixels stay below 0x800
+  stop_map();
+  sources_on = 0;
+  rst_n = 1'b0;
+  checking = 1;
+  empty_lines = 1;
+  empty_first = first;
+  out_beats = 0;
+  map_sent = 0;
+  pixel_seed = 32'h5EED_0F0E;
+  pixel_shift = 1;
+  start_line = first;
+  line_limit = lines;
+  output_hold_until = 0;
+  bead.delete();
+  watch_time.delete();
+  for (int line = centre_y - 6; line <= centre_y + 6; line++) begin
+    for (int x = centre_x - 8; x <= centre_x + 8; x++) bead[line << 10 | x] = 'h800 + level;
+  end
+  cut_line[0] = centre_y + 4;
+  cut_beat[0] = (centre_x + 4) / 4 + 3;
+  #160;
+  rst_n = 1'b1;
+
+  // Table, then the sources
+  wait_ready();
+  ring_write(NODE_TOP, TOP_TABLE_ADDR, 32'h0);
+  foreach (entries[i]) ring_write(NODE_TOP, TOP_TABLE_DATA, entries[i]);
+  ring_write(NODE_TOP, TOP_CTRL, 32'h4);
+  for (int c = 0; c < 4; c++) begin
+    source_restart[c] = 1;
+    source_hold[c] = cycle + (c == 0 ? 0 : 300);
+  end
+  sources_on = 1;
+  fork
+    empty_map_run(first, lines + 2);
+  join_none
+  wait_beats_of(lines + 2, 20000);
+  while (lines_received() < lines) @(posedge clk);
+  repeat (500) @(posedge clk);
+
+  if (cut_line[0] >= 0) fail("channel 0 never sent its cut line");
+  expect_register(NODE_TOP, TOP_UPDATES, '1, 32'(entries.size() - 1) << 16,
+                  "measurements of seven windows, all rejected");
+  expect_register(NODE_TOP, TOP_FID_SKIPPED, '1, 32'h0, "windows skipped");
+  expect_register(1, CH_FRAME_ERRORS, 32'hFFFF, 32'h1, "cut line in channel 0");
+  for (int c = 1; c < 4; c++) expect_register(c + 1, CH_FRAME_ERRORS, 32'hFFFF, 32'h0, "no cut line");
+  empty_lines = 0;
 endtask
 
 // Back-pressure on every port, line blanking and one stalled channel
@@ -447,6 +557,21 @@ task automatic wait_beats(int segment, int percent);
   end
   repeat (random_below(60)) @(posedge clk);
   #(random_below(6000) / 1000.0);
+endtask
+
+task automatic wait_beats_of(int beats, int quiet_limit);
+  int last, quiet;
+  last = -1;
+  quiet = 0;
+  while (out_beats < beats) begin
+    @(posedge clk);
+    quiet = out_beats == last ? quiet + 1 : 0;
+    last = out_beats;
+    if (quiet > quiet_limit) begin
+      fail($sformatf("stopped after %0d of %0d output beats (map beats sent %0d)", out_beats, beats, map_sent));
+      finish_run();
+    end
+  end
 endtask
 
 task automatic skew_sources();
