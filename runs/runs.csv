@@ -31,3 +31,4 @@ last-route,filbert_iex,RTL a951a4d,route ECO,0.175,0.00,-0.611,54 gcell edges ov
 fifo-rows-at-edges,filbert_iex,RTL a951a4d,6_final,0.072,0.00,0.092,"global routing excess 2,828, worst 114%",0,918914,top-floorplan.rst
 align-again,filbert_iex,RTL a951a4d,5_1_grt,0.329,,,"global routing excess 3,218, worst 116%",,,top-floorplan.rst
 eco-margin,filbert_iex,RTL a951a4d,sign-off,0.112,,0.104,"global routing excess 2,828, worst 114%",0,919814,top-floorplan.rst
+hold-margin-antenna,filbert_iex,RTL a951a4d,sign-off,0.102,,0.073,"global routing excess 2,828, worst 114%",0,899433,top-hold-antenna.rst
