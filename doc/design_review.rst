@@ -80,7 +80,8 @@ Plan review
      - medium
      - Each position queue keeps one entry for a ``pos_update`` beat.
      - bench ``+test=fiducial``: full queues and a map that ends at x = 860,
-       ``FIGURE fiducial_loop_cycles`` 122 against 160
+       ``FIGURE fiducial_loop_cycles`` 122 against 160, and ``LOOP_LAST``
+       checked against the pins
    * - R8
      - ``cmap_tlast`` has no place in the FIFO entry.
      - medium
@@ -123,7 +124,7 @@ Plan review
      - medium
      - The sweep starts in the cycle after the line's last write.
      - bench ``+test=workload``: ``FIGURE clusters_per_kcycle`` 2,000, goal
-       2,000
+       2,000, and lines led by two off-strip clusters at the pixel rate
    * - R13
      - The locked limits were looser than the requirements.
      - medium

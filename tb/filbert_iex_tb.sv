@@ -637,6 +637,9 @@ module filbert_iex_tb;
     return inten_tlast == want[156];
   endfunction
 
+  // The workload's clusters paired again behind two off-strip clusters
+  bit relaid = 0;
+
   // Map lines of two empty slots, checked without the model
   bit empty_lines = 0;
   int empty_first = 0;
@@ -648,6 +651,10 @@ module filbert_iex_tb;
   task automatic check_beat();
     int global_beat, found;
     logic [191:0] want;
+    if (relaid) begin
+      check_relaid();
+      return;
+    end
     if (empty_lines) begin
       for (int s = 0; s < 2; s++) begin
         if (inten_tdata[96 * s +: 96] != {64'hFFFE_FFFE_FFFE_FFFE, empty_id(empty_first + out_beats, s)} || !inten_tlast) begin
@@ -809,7 +816,8 @@ module filbert_iex_tb;
     end
     sources_on = 1;
     fork
-      map_run(segment);
+      if (relaid) relaid_map_run(segment);
+      else map_run(segment);
     join_none
   endtask
 

@@ -25,6 +25,100 @@ task automatic test_workload();
   // Neither the map nor the output stalls here, and no word completes more
   // than two clusters, so every line must meet the end-to-end bound
   if (latency_max > 320) fail($sformatf("line latency of %0d cycles, above 320", latency_max));
+
+  relaid_workload();
+endtask
+
+// Workload lines led by two off-strip clusters
+// Each map line starts with a beat of two clusters at x = 0 that need no
+// pixels, and the lattice follows with its pairs shifted by one cluster, so
+// that the first cluster with pixels completes on word 1 and is the third of
+// the line. The off-strip pair must issue beside the sweep's first read, and
+// the line still has 256 beats, so once the first two lines have filled the
+// pipeline the lines must come out at the pixel rate. The intensities are
+// the workload's own, cluster by cluster. The last cluster of every line
+// (off the strip) is left out.
+logic [192:0] relaid_expect [$];
+longint relaid_line_time [$];
+
+function automatic logic [95:0] workload_record(int global_beat, int slot);
+  logic [127:0] map_data;
+  map_data = map_mem[beat_map[global_beat]][127:0];
+  return {exp_mem[exp_first[global_beat]][64 * slot +: 64], map_data[64 * slot +: 32]};
+endfunction
+
+task automatic relaid_map_run(int segment);
+  int generation, lines, beat;
+  logic [127:0] data;
+  logic [15:0] y16;
+  logic [95:0] record [2];
+  generation = map_generation;
+  lines = param[segment][PARAM_BEATS] / 256;
+  for (int line = 0; line < lines && generation == map_generation; line++) begin
+    for (int k = 0; k < 256 && generation == map_generation; k++) begin
+      beat = beat_base[segment] + 256 * line + k;
+      if (k == 0) begin
+        y16 = map_mem[beat_map[beat]][63:48];
+        for (int s = 0; s < 2; s++) begin
+          data[64 * s +: 64] = {y16, 2'b00, 14'(s), 32'hB000_0000 | 32'(line) << 1 | 32'(s)};
+          record[s] = {64'hFFFF_FFFF_FFFF_FFFF, data[64 * s +: 32]};
+        end
+      end else begin
+        data = {map_mem[beat_map[beat]][63:0], map_mem[beat_map[beat - 1]][127:64]};
+        record[0] = workload_record(beat - 1, 1);
+        record[1] = workload_record(beat, 0);
+      end
+      relaid_expect.push_back({k == 255, record[1], record[0]});
+
+      #(DRIVE_NS);
+      cmap_tdata = data;
+      cmap_tlast = k == 255;
+      cmap_tvalid = 1'b1;
+      @(posedge clk);
+      while (!(cmap_tready && rst_n) && generation == map_generation) @(posedge clk);
+      map_sent++;
+      #(DRIVE_NS);
+      cmap_tvalid = 1'b0;
+    end
+  end
+endtask
+
+task automatic check_relaid();
+  logic [192:0] want;
+  if (relaid_expect.size() == 0) begin
+    fail($sformatf("unexpected output beat %h", inten_tdata));
+    return;
+  end
+  want = relaid_expect.pop_front();
+  if (inten_tdata != want[191:0] || inten_tlast != want[192]) begin
+    fail($sformatf("led workload beat %0d: records %h tlast %b, expected %h tlast %b",
+                   out_beats, inten_tdata, inten_tlast, want[191:0], want[192]));
+  end
+  if (out_beats % 256 == 0) relaid_line_time.push_back(cycle);
+  out_beats++;
+endtask
+
+task automatic relaid_workload();
+  int last;
+  longint cycles;
+  relaid_expect.delete();
+  relaid_line_time.delete();
+  measure_latency = 0;
+  relaid = 1;
+  write_group(0, GROUP_RESET);
+  enter_segment(0);
+  wait_segment(0, 5000);
+  last = relaid_line_time.size() - 1;
+  cycles = relaid_line_time[last] - relaid_line_time[2];
+  $display("led lines: %0d cycles from map line 2 to map line %0d", cycles, last);
+  if (cycles > 256 * (last - 2)) begin
+    fail($sformatf("lines led by two off-strip clusters took %0d cycles from map line 2 to %0d, above %0d",
+                   cycles, last, 256 * (last - 2)));
+  end
+  for (int c = 0; c < 4; c++) begin
+    expect_register(c + 1, CH_RESERVED_COUNT, 32'hFFFF, 32'(2 * (last + 1)), "two off-strip clusters a line");
+  end
+  relaid = 0;
 endtask
 
 // Filter state seen over the ring while the fiducial stream runs
@@ -142,15 +236,19 @@ task automatic test_fiducial();
   check_registers(2);
 
   window_slots();
+  loop_start();
 endtask
 
 // Map lines of two empty slots each, from line first on, at most two
-// lines ahead of the pixels
+// lines ahead of the pixels and never beyond line map_allow
+int map_allow = 1 << 30;
+longint map_line_taken [64];
+
 task automatic empty_map_run(int first, int lines);
   int generation;
   generation = map_generation;
   for (int k = 0; k < lines && generation == map_generation; k++) begin
-    while (lines_received() < k - 2 && generation == map_generation) @(posedge clk);
+    while ((lines_received() < k - 2 || k >= map_allow) && generation == map_generation) @(posedge clk);
     #(DRIVE_NS);
     for (int s = 0; s < 2; s++) cmap_tdata[64 * s +: 64] = {16'((first + k) << 4), 2'b01, 14'd0, empty_id(first + k, s)};
     cmap_tlast = 1'b1;
@@ -158,6 +256,7 @@ task automatic empty_map_run(int first, int lines);
     @(posedge clk);
     while (!(cmap_tready && rst_n) && generation == map_generation) @(posedge clk);
     map_sent++;
+    if (k < 64) map_line_taken[k] = cycle;
     #(DRIVE_NS);
     cmap_tvalid = 1'b0;
   end
@@ -719,4 +818,149 @@ task automatic run_test();
     "crossing":     test_crossing();
     default:        run_segments(5000);
   endcase
+endtask
+
+// Loop monitor start, checked without the model
+// With a zero covariance every update leaves the state where it was, so
+// every window sits where its table entry puts it. Only channel 0 has
+// pixels above BACKGROUND. Five copies of one entry close their empty
+// windows on one beat, and a window four pixels to the right closes on the
+// next beat around a bead of its own, so its result leaves each channel
+// behind the five. A later window closes alone. The map is held back until
+// each update has been applied, so the first beat transformed with it is a
+// map line sent after that. Both loops then run from a window's last pixel
+// at the west pins to the same path from the map pins, and must differ by
+// exactly what the pins show.
+task automatic wait_applied(int count);
+  logic [31:0] value;
+  for (int attempt = 0; attempt < 100; attempt++) begin
+    ring_read(NODE_TOP, TOP_UPDATES, value);
+    if (int'(value[15:0]) >= count) return;
+    repeat (100) @(posedge clk);
+  end
+  fail($sformatf("UPDATES never counted %0d applied measurements (%h, lines received %0d, map lines %0d)",
+                 count, value, lines_received(), map_sent));
+endtask
+
+function automatic longint first_pixel_time(int line, int beat);
+  longint earliest;
+  earliest = -1;
+  for (int c = 0; c < 4; c++) begin
+    if (watch_time[c << 22 | line << 10 | beat] >= 0
+        && (earliest < 0 || watch_time[c << 22 | line << 10 | beat] < earliest)) begin
+      earliest = watch_time[c << 22 | line << 10 | beat];
+    end
+  end
+  return earliest;
+endfunction
+
+task automatic loop_start();
+  int first, lines, row, later, level, held_line, released;
+  int behind_x, alone_x;
+  logic [31:0] entries [$];
+  logic [31:0] loop_behind, loop_alone;
+  longint start_behind, start_alone, span_behind, span_alone;
+  first = 200;
+  lines = 40;
+  row = first + 8;
+  later = first + 24;
+  behind_x = 207;
+  alone_x = 603;
+  level = 64;
+  held_line = 15;
+  released = 31;
+  entries = '{row << 10 | behind_x - 4, row << 10 | behind_x - 4, row << 10 | behind_x - 4,
+              row << 10 | behind_x - 4, row << 10 | behind_x - 4, row << 10 | behind_x,
+              later << 10 | alone_x, (later + 1000) % 4096 << 10 | 512};
+
+  for (int addr = TOP_X0_DX; addr < TOP_X0_DX + 4; addr++) ring_write(NODE_TOP, addr, 32'h0);
+  for (int addr = TOP_P0_DX; addr < TOP_P0_DX + 4; addr++) ring_write(NODE_TOP, addr, 32'h0);
+  ring_write(NODE_TOP, TOP_REF0, 32'(first));
+  ring_write(NODE_TOP, TOP_KALMAN_EN, 32'h1);
+  ring_write(NODE_TOP, TOP_MIN_M0, 32'h40);
+  ring_write(NODE_TOP, TOP_FID_COUNT, 32'(entries.size()));
+  for (int c = 0; c < 4; c++) begin
+    ring_write(c + 1, CH_START_LINE, 32'(first));
+    ring_write(c + 1, CH_BACKGROUND, c == 0 ? 32'h800 : 32'hFFF);
+  end
+
+  // Core reset with the sources held
+  stop_map();
+  sources_on = 0;
+  rst_n = 1'b0;
+  checking = 1;
+  empty_lines = 1;
+  empty_first = first;
+  out_beats = 0;
+  map_sent = 0;
+  map_allow = held_line;
+  for (int k = 0; k < 64; k++) map_line_taken[k] = -1;
+  pixel_seed = 32'h5EED_0F0F;
+  pixel_shift = 1;
+  start_line = first;
+  line_limit = lines;
+  output_hold_until = 0;
+  bead.delete();
+  watch_time.delete();
+  for (int line = row - 3; line <= row + 4; line++) begin
+    for (int x = behind_x + 1; x <= behind_x + 4; x++) bead[line << 10 | x] = 'h800 + level;
+  end
+  for (int line = later; line <= later + 1; line++) begin
+    for (int x = alone_x; x <= alone_x + 1; x++) bead[line << 10 | x] = 'h800 + level;
+  end
+  for (int c = 0; c < 4; c++) begin
+    watch_time[c << 22 | (row + 4) << 10 | (behind_x + 4) >> 2] = -1;
+    watch_time[c << 22 | (later + 4) << 10 | (alone_x + 4) >> 2] = -1;
+  end
+  #160;
+  rst_n = 1'b1;
+
+  // Table, then the sources in step
+  wait_ready();
+  ring_write(NODE_TOP, TOP_TABLE_ADDR, 32'h0);
+  foreach (entries[i]) ring_write(NODE_TOP, TOP_TABLE_DATA, entries[i]);
+  ring_write(NODE_TOP, TOP_CTRL, 32'h4);
+  for (int c = 0; c < 4; c++) begin
+    source_restart[c] = 1;
+    source_hold[c] = cycle;
+  end
+  sources_on = 1;
+  fork
+    empty_map_run(first, lines + 2);
+  join_none
+
+  // The window behind the five
+  wait_applied(1);
+  repeat (50) @(posedge clk);
+  map_allow = held_line + 1;
+  while (map_line_taken[held_line] < 0) @(posedge clk);
+  repeat (100) @(posedge clk);
+  ring_read(NODE_TOP, TOP_LOOP_LAST, loop_behind);
+
+  // The window alone
+  map_allow = released;
+  wait_applied(2);
+  repeat (50) @(posedge clk);
+  map_allow = 1 << 30;
+  while (map_line_taken[released] < 0) @(posedge clk);
+  repeat (100) @(posedge clk);
+  ring_read(NODE_TOP, TOP_LOOP_LAST, loop_alone);
+
+  start_behind = first_pixel_time(row + 4, (behind_x + 4) >> 2);
+  start_alone = first_pixel_time(later + 4, (alone_x + 4) >> 2);
+  span_behind = map_line_taken[held_line] - start_behind;
+  span_alone = map_line_taken[released] - start_alone;
+  $display("loop start: LOOP_LAST %0d behind five windows and %0d alone, pin spans %0d and %0d cycles",
+           loop_behind, loop_alone, span_behind, span_alone);
+  if (start_behind < 0 || start_alone < 0) begin
+    fail("last pixel of a timed window not seen");
+  end else if (longint'(loop_behind) - longint'(loop_alone) != span_behind - span_alone) begin
+    fail($sformatf("LOOP_LAST %0d behind five windows and %0d alone differ by %0d, the pins by %0d",
+                   loop_behind, loop_alone, longint'(loop_behind) - longint'(loop_alone), span_behind - span_alone));
+  end
+
+  wait_beats_of(lines + 2, 20000);
+  expect_register(NODE_TOP, TOP_UPDATES, '1, 32'h0005_0002, "five empty windows rejected, two applied");
+  expect_register(NODE_TOP, TOP_FID_SKIPPED, '1, 32'h0, "windows skipped");
+  empty_lines = 0;
 endtask
