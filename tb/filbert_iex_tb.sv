@@ -861,7 +861,9 @@ module filbert_iex_tb;
   // The synchronized resets start low in a two-state simulation, and the
   // clock-gated registers reset only on their falling edge. The pins are
   // therefore pulsed once and released until both synchronizers have let go,
-  // and the caller then asserts them again.
+  // and the caller then asserts them again. The release counts edges of both
+  // clocks, since with a 60 ns core clock four ring_clk cycles held only two
+  // or three core clock edges, and the partitions' counters kept their start.
   task automatic release_then_assert();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -869,6 +871,7 @@ module filbert_iex_tb;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     repeat (4) @(posedge ring_clk);
+    repeat (4) @(posedge clk);
     #(DRIVE_NS);
   endtask
 
