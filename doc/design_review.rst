@@ -118,7 +118,8 @@ Plan review
        the registers that talk to one bank are clocked up to 0.47 ns apart
        and the window is 0.35 ns wide. Open, listed in signoff/pending
        (runs/partition-signoff.rst gives the causes found). Hold buffers
-       are 0.39% of the partition's cell area
+       are 0.39% of the partition's cell area and 1.54% of the top's
+       (flow of commit d4bf35b, runs/top-hold-antenna.rst)
    * - R12
      - A two-cycle sweep start costs a bubble every two lines.
      - medium

@@ -1,0 +1,62 @@
+Top level: whole sign-off run
+=============================
+
+``signoff run signoff/filbert_iex.toml -j 12 --record`` on the layout of
+commit d4bf35b (``make final-top``, thread count 8), with the partition's
+whole run (SIGNOFF PASS) in the same build folder and the bench of commit
+29357b7. It took 84 minutes, most of it in DRC (5,021 s) and mutants
+(4,712 s).
+
+Result
+------
+
+29 checks passed, gatesim failed, and frozen, rebuilt, faults and record
+did not apply (the run wrote its figures to ``runs/signoff.csv``)::
+
+   PASS  antenna      1 of 1 items passed, 132 s
+   PASS  equiv        6 of 6 items passed, 326 s
+   PASS  slack        45 of 45 items passed, 1525 s
+   PASS  lvs          12 of 12 items passed, 2915 s
+         note: black boxes, not checked inside: iex_channel (passed in .../signoff/iex_channel/report.json)
+   PASS  rtl          7 of 7 items passed, 3208 s
+         note: not a full proof: 293 of 20866 compare points rest on 20000 random cycles
+   FAIL  gatesim      20 of 22 items passed, 3614 s
+         fail synth/test=crossing,period_ns=60: fails from seed1, seed2, seed3: BENCH FAIL
+         fail final/test=crossing,period_ns=60: fails from seed1, seed2, seed3: BENCH FAIL
+   PASS  power        4 of 4 items passed, 3665 s
+   PASS  ir           2 of 2 items passed, 3778 s
+   PASS  mutants      2 of 2 items passed, 4712 s
+         note: survivor 91 (control): rtl/iex_position_queue.sv:80: u_channel0.u_position_queue.pin_update stuck at 1
+         note: survivor 106 (control): rtl/iex_fiducial_centroid.sv:60: u_channel3.u_fiducial_centroid.held_valid is never reset
+   PASS  drc          3 of 3 items passed, 5021 s
+         note: density was not checked
+   SIGNOFF FAIL filbert_iex (not signed off): 29 passed; failed: gatesim
+
+Figures: setup +0.102 ns and hold +0.073 ns at sign-off, 899,433 um2 of
+cells, 4.85 m of wire, 203.2 mW (28.7 mW at the top level itself, each partition counted with
+the 43.62 mW of its own run), and a static IR drop of 0.147% (1.76 mV) at
+the top level, fed over its 68 VDD and 69 VSS pin shapes on TopMetal2.
+
+The gatesim miss
+----------------
+
+The crossing run (core clock at 60 ns, slower than ``ring_clk``) failed
+from every random start state, on the synthesized and on the final
+netlist, and also on the RTL when we ran it from a random start: a
+channel's ``FRAME_ERRORS`` or ``RESERVED_COUNT`` read a random value where
+0 was expected. The all-ones start passed. Both counters are clocked by
+gated clocks and reset asynchronously by the partition's core reset. In a
+two-state simulation a flop whose reset is low from time zero sees no
+falling edge, so it keeps its start value until its gated clock runs. The
+bench's power-up pulses the resets once and releases them first, so that
+the next assertion is an edge everywhere, but it waited four ``ring_clk``
+cycles only. At a 60 ns core clock that is two or three core clock edges,
+fewer than the top's and the partition's synchronizers need to let go, so
+the partition's core reset never rose. The release now also waits four
+core clock cycles. This is a fault of the bench, not of the design: in
+silicon an asynchronous reset held low clears the flop.
+
+The mutants check confirmed the bench checks added for three earlier
+survivors (the centroid's slot close and send order, and the ports'
+``&channel_ready``). The two survivors left were traced as unobservable at
+the ports (README, Open).
