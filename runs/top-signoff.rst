@@ -60,3 +60,22 @@ The mutants check confirmed the bench checks added for three earlier
 survivors (the centroid's slot close and send order, and the ports'
 ``&channel_ready``). The two survivors left were traced as unobservable at
 the ports (README, Open).
+
+After the bench fix
+-------------------
+
+With the bench of commit 14b0134 (the power-up fix and the checks for the
+partition's last two survivors), ``--only gatesim,function`` at both
+levels gave::
+
+   filbert_iex:  PASS bench 15 of 15, coverage 3 of 3, mutants 2 of 2
+                 (30 of 30 caught, 18 of 20 control), gatesim 22 of 22
+   iex_channel:  PASS bench 15 of 15, coverage 3 of 3, mutants 2 of 2
+                 (30 of 30 caught, 20 of 20 control), gatesim 22 of 22
+
+These are partial runs. A whole top run on this bench, which would sign
+the top off if nothing else moves, has not been made. The partition's
+signed-off whole run used the bench of its own time. From one more random
+start (seed 5, which sign-off does not draw) the crossing run still fails
+at its first core clock edge: an output register that starts high has
+seen no reset edge yet when the bench first samples ``inten_tvalid``.

@@ -13,10 +13,11 @@ times under the top level (`filbert_iex`).
 
 The picture is the signed-off partition (flow of commit 4b0b453): five
 banks in a column on the east side, the lanes and units tinted by unit.
-The top's pictures in runs/ (layout, placement density, and the global
-route's congestion with the router's violations) come from the flow of
-commit fe6d374, the same layout as b28294f but for the route ECO; the
-congestion map of the route before the FIFO rows moved is kept beside it.
+The top's layout picture in runs/ comes from the flow of commit d4bf35b;
+its placement density and the global route's congestion map come from
+commit fe6d374, whose placement and global route d4bf35b keeps (only the
+route ECO changed since). The congestion map of the route before the FIFO
+rows moved is kept beside it.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review record is
@@ -28,29 +29,33 @@ Each figure names its run; runs/ holds their records. RTL is frozen at
 commit caa0cf1. Two changes came after freeze, each with its reason: a copy
 of the bank select for each row (a951a4d, from a sign-off slack report) and
 assertions that wait for the first reset (a5fd26a, from the top's failing
-gatesim; the netlist is unchanged). The partition's figures come from the
-flow of commit 4b0b453, the top's from the flow of commit b28294f
-(`runs/top-floorplan.rst`).
+gatesim; the netlist is unchanged). The mutants figures come from the bench
+of commit 14b0134 (runs with `--only`), the coverage and bench figures from
+the whole runs. The partition's figures come from the
+flow of commit 4b0b453, the top's from the flow of commit d4bf35b and its
+whole sign-off run (`runs/top-hold-antenna.rst`, `runs/top-signoff.rst`).
 
 The partition `iex_channel` is signed off: `signoff run
 signoff/iex_channel.toml` ends in SIGNOFF PASS (30 checks passed). The top
-`filbert_iex` is not.
+`filbert_iex` is not: its whole run passed 29 checks and failed gatesim on
+one bench run, whose power-up was too short for a slow core clock (see
+Open).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 6.45 ns | partition at sign-off: setup +0.261 ns, hold +0.112 ns; top at sign-off (`--only slack`): setup +0.112 ns, hold +0.104 ns | `runs/partition-signoff.rst`, `runs/top-floorplan.rst` |
+| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 6.45 ns | partition at sign-off: setup +0.261 ns, hold +0.112 ns; top at sign-off: setup +0.102 ns, hold +0.073 ns | `runs/partition-signoff.rst`, `runs/top-signoff.rst` |
 | throughput, sustained workload | 2,000 records per 1,000 cycles | 2,000 | bench `+test=workload` |
 | end to end, last pixel of a line to its last record | 320 cycles | 271 | bench `+test=workload` |
 | fiducial loop | 160 cycles | 122 | bench `+test=fiducial` |
-| planned size | about 132,000 cells | synthesis 39,269 a partition; after layout 48,870 a partition and 65,391 at the top | partition sign-off `size`, `make final-top` |
+| planned size | about 132,000 cells | synthesis 39,269 a partition; after layout 48,870 a partition and 62,636 at the top | partition sign-off `size`, `make final-top` |
 | die | within 7.0 mm2, about 1.2:1, 62% start | 8.657 mm2, 3154.56 x 2744.28 um, 1.150:1, fixed at RTL freeze with scan flops counted (listed in `signoff/pending`) | `doc/plan.rst`, Outline at RTL freeze |
 | instances outside the approved list | none | none in the netlists, DEFs and GDS of both levels | `make check-cells` |
-| static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.049% VDD, 0.043% VSS, fed over all its TopMetal1 pins; top 0.147% (1.76 mV) at the top level alone (flow of commit fe6d374), fed over all its TopMetal2 pins | `runs/partition-signoff.rst`, `runs/top-floorplan.rst` |
-| hold buffers | under 2% of cell area | partition 0.39%; top 3.79% (listed in `signoff/pending`) | `make check-targets` |
-| DRC, LVS, antennas | clean | partition: clean at sign-off; top: router clean, one antenna net at 200.56 against 200 (listed in `signoff/pending`), LVS and DRC see below | `runs/partition-signoff.rst`, `runs/top-floorplan.rst` |
+| static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.049% VDD, 0.043% VSS, fed over all its TopMetal1 pins; top 0.147% (1.76 mV) at the top level alone, fed over all its TopMetal2 pins | `runs/partition-signoff.rst`, `runs/top-signoff.rst` |
+| hold buffers | under 2% of cell area | partition 0.39%; top 1.54% (1,796 buffers) | `make check-targets`, `runs/top-hold-antenna.rst` |
+| DRC, LVS, antennas | clean | clean at sign-off at both levels (the top's DRC and LVS take the signed-off partition as a black box; density is not checked) | `runs/partition-signoff.rst`, `runs/top-signoff.rst` |
 | SRAM clock advance | 0.85 to 1.2 ns slow, 0.37 ns fast | 0.56 to 1.25 ns slow, bank 2 alone inside (listed in `signoff/pending`) | `make check-sram-advance` |
-| coverage | 90% of lines and branches | partition 99.19% lines, 97.94% branches; top 98.8% and 96.2% | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 control | partition 93.3% (28 of 30), control 100%; top 96.7% (29 of 30), control 80% | sign-off `mutants` |
+| coverage | 90% of lines and branches | partition 99.19% lines, 97.94% branches; top 98.9% and 96.3% | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 control | partition 100% (30 of 30), control 100%; top 100% (30 of 30), control 90% (18 of 20) | sign-off `mutants` |
 
 ## What is closed and what is open
 
@@ -58,55 +63,75 @@ Closed: the specification, the reference model and the self-checking
 testbench; RTL of every unit at full size, frozen at caa0cf1; scan in every
 flop of both levels, stitched by location, with a shift simulation through
 every chain; constraints for the func and shift modes at both levels; the
-approved cell list and its check; floorplan, macro, pin, power-grid, clock
-and route ECO scripts; the partition from synthesis to GDS, signed off by
-a whole `signoff` run (`runs/signoff.csv` recorded); the four-state reset
+approved cell list and its check; floorplan, macro, pin, power-grid, clock,
+route ECO and antenna ECO scripts; the partition from synthesis to GDS,
+signed off by a whole `signoff` run; the top from synthesis to GDS with
+every target that the project checks met but the die area, and a whole
+run with its figures recorded in `runs/signoff.csv`; the four-state reset
 check; flat timing and target checks.
 
 Open:
 
 - The die is 8.657 mm2 against 7.0 mm2 (`floorplan_die_area` in
   `signoff/pending`). The design has about 48,900 cells a partition and
-  65,400 at the top after layout, against 27,000 and 24,000 planned, so the
+  62,600 at the top after layout, against 27,000 and 24,000 planned, so the
   cap needs a smaller design, not a tighter floorplan. `LANES` stays at 2:
   one lane would come nearer 132,000 cells but cannot reach the throughput
   goal of 2,000 records per 1,000 cycles.
-- The top is not signed off. With the FIFO rows moved to the spine's
-  edges it routes with no router violation, and on the flow of commit
-  b28294f sign-off's slack (setup +0.112 ns, hold +0.104 ns), electrical,
-  clocks, routing, power, IR and the other layout and timing checks pass
-  when run with `--only` (`runs/top-floorplan.rst`). Open:
-  one antenna net at 200.56 against 200, whose diode is joined on Metal5
-  (`filbert_iex:antenna`), and hold buffers at 3.79% of the top's cell area
-  against 2% (`targets_top_hold_buffers`). The partitions' port registers
-  still see the clock about 1.2 ns after the top's registers; the repair
-  closes the paths between them, and a step that delayed the top's tree to
-  meet them gave no setup and five times the hold buffers, so it was not
-  kept.
+- The top is not signed off. Its whole run on the flow of commit d4bf35b
+  (`runs/top-signoff.rst`) passed 29 checks, DRC, LVS, antenna, slack,
+  electrical, equivalence, rtl, power, IR and mutants among them, and
+  failed gatesim: the crossing run (core clock at 60 ns) read random
+  status counters from a random start, on the RTL as well as on both
+  netlists. The bench's power-up released the resets for four `ring_clk`
+  cycles only, too few core clock edges for the synchronizers to let go,
+  so the counters' asynchronous reset never fell in simulation. The bench
+  now waits four core clock cycles as well, and gatesim, bench, coverage and
+  mutants pass on it at both levels when run with `--only` (commit
+  14b0134, `runs/top-signoff.rst`). A whole top run on that bench has not
+  been made yet, so the top stays open. From one
+  more random start (seed 5, which sign-off does not draw) the crossing run
+  still fails at its first cycle, since an output register that starts high
+  has seen no reset edge yet when the bench first samples it.
+- The partitions' port registers still see the clock about 1.2 ns after
+  the top's registers, so the top's tree does not reach the partitions'
+  clock pins early by their insertion delay. The repair closes the paths
+  between them, and a step that delayed the top's tree to meet them gave
+  no setup and five times the hold buffers, so it was not kept.
 - The placer puts the Kalman filter at the west end of the spine, against
   the floorplan (finding R10).
 - The SRAM clock advance misses its window on the routed partition
   (`sram_advance`); `runs/partition-signoff.rst` gives the causes found.
   The banks' input hold is met at sign-off.
-- Surviving mutants, with the reason found: in the partition, the
-  centroid's result age (`res_age[2]` stuck at 0, which moves only the
-  loop monitor's start by up to 4 cycles) and the position queue's target
-  search (`needs_pixels[2]`, which changes only a read address that is
-  read again before use); at the top, `&channel_ready` in the ports'
-  opening (the early beats wait in the top's input registers).
+- Surviving mutants at the top, both judged unobservable at the ports by
+  reading the RTL (not proven):
+  the position queue's `pin_update` stuck at 1 (the top raises `pos_valid`
+  for an ordinary beat only when every channel's registered `pos_ready`
+  was high, and `pos_ready` implies `pos_ready_update`, since both compare
+  the same count), and the centroid's `held_valid` never reset (the pixel
+  input holds its beat valid low through the same core reset, so the
+  register is low from the first clock edge in reset).
+  The partition's last two survivors (the centroid's result age and the
+  position queue's target search) are caught by bench checks added after
+  its whole run, and its mutants check then caught all 30 (`--only`); its
+  signed-off whole run predates these bench changes.
 - Weaknesses: small changes of the flow move slack by tenths of a ns at
   both levels, and the tree builder's latency at the top by 0.8 ns; each
   level's IR drop is fed over all its top-layer pins, which shows little;
   `check_floorplan` and `check_targets` overlap; the route ECO's nominal
   extraction reads the top's long wires up to 0.15 ns better than
   sign-off does, which the top's 0.2 ns setup aim covers only as far as
-  it reaches; the flow's antenna check and sign-off's differ on the net
-  left open.
+  it reaches; the router's own antenna check counts a diode joined on a
+  higher metal for the lower ones, so the top's antenna ECO reads
+  OpenROAD's checker instead (tools/README.rst); the top's route ECO
+  repairs hold to -0.001 ns in its own reading, and sign-off read +0.073
+  ns, with no path-by-path comparison of the two.
 
 ## Building and testing
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts
-in `$FLOW_HOME`, Verilator, Python 3, and the machine's `signoff` command,
+in `$FLOW_HOME`, OpenROAD (`openroad`, whose antenna checker drives the
+top's antenna ECO), Verilator, Python 3, and the machine's `signoff` command,
 which is the project's sign-off. The synthesis, place-and-route, simulation
 and equivalence tools, their versions and which runs each step are listed in
 [tools/README.rst](tools/README.rst).
