@@ -125,7 +125,9 @@ Open:
   higher metal for the lower ones, so the top's antenna ECO reads
   OpenROAD's checker instead (tools/README.rst); the top's route ECO
   repairs hold to -0.001 ns in its own reading, and sign-off read +0.073
-  ns, with no path-by-path comparison of the two.
+  ns, with no path-by-path comparison of the two; the antenna ECO's
+  scripts count among the scripts that every level's stages depend on, so
+  an edit to them reruns both levels' stages, with identical results.
 
 ## Building and testing
 
