@@ -506,8 +506,8 @@ The die is a rectangle of about 1.2:1 that holds the four channel copies
 around a horizontal spine, which is the top's own region. The outline of each
 level follows from a starting utilization of 62%: the cells and macros as
 synthesized, over the core area that the level may fill. Until RTL freeze the
-floorplan step works the outline out from every new netlist. At freeze we
-write the numbers into ``DIE_AREA`` and ``CORE_AREA`` of each level's
+floorplan step works the outline out from every new netlist. At freeze the
+numbers go into ``DIE_AREA`` and ``CORE_AREA`` of each level's
 ``config.mk``, and the outline stays put from then on.
 
 Outline

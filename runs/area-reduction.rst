@@ -13,7 +13,7 @@ Centroid unit
 
 Each of the eight slots summed My as row x pixel sum on every beat, which
 made a 20-bit sum of four rows per slot, the largest operator of the unit.
-We now keep, in place of My, the sum of the slot's M0 taken at every line
+The unit now keeps, in place of My, the sum of the slot's M0 taken at every line
 change inside the window (rows 1 to 7). A pixel of row r is then counted
 7 - r times, so My = 7 M0 minus that sum, which is formed once on the way
 out. Each slot keeps a plain 20-bit adder that works only on a line change.

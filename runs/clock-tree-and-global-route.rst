@@ -6,7 +6,7 @@ SRAM clock advance
 
 The tree builder balances the bank clock pins with the registers, which
 left each bank only 0.1 to 0.26 ns ahead of its registers and cost 978
-hold buffers, most of them on ``A_DIN`` (worst -0.58 ns). We now take the
+hold buffers, most of them on ``A_DIN`` (worst -0.58 ns). The flow now takes the
 five ``A_CLK`` pins off the root net before the tree is built
 (``flow/scripts/pre_cts.tcl``) and hang each one back on the built tree
 through a buffer of its own (``flow/scripts/macro_clocks.tcl``, sourced

@@ -18,7 +18,7 @@ passed::
    SIGNOFF PARTIAL iex_channel (not signed off): 4 passed; not applicable: placement
    SIGNOFF PARTIAL filbert_iex (not signed off): 4 passed; not applicable: placement
 
-The early run does not judge crossings, so we ran that check alone on the
+The early run does not judge crossings, so that check was run alone on the
 placed netlists. It first listed 86 crossings at the partition and 889 at
 the top with no entry. Each level now lists the handshake's request and
 acknowledge, the core's ``core_up`` and ``copy_fresh`` as synchronized

@@ -8,8 +8,8 @@ The flat netlists came out as follows::
    [FLOW-040] 41643 cells, 3371 of them registers, area 998031.4; the clock of 6.45 ns is missed by 0.14 ns
    [FLOW-040] 41784 cells, 6155 of them registers, area 5269754.6; the clock of 6.45 ns is met with 0.06 ns to spare
 
-The flat netlist names its registers by instance but not its gates, so we
-counted by unit in a second synthesis that keeps every module apart and
+The flat netlist names its registers by instance but not its gates, so cells
+were counted by unit in a second synthesis that keeps every module apart and
 still optimizes logic across their borders (``make unit-counts``). It comes
 within 0.5% of the flat cell count, and its flip-flops are exactly those of
 the flat netlist. Cells below leave the SRAMs out.

@@ -20,7 +20,7 @@ drive cells that take about 1 ns each on their loads::
    1.062    5.860 ^ _75524_/Y (sg13g2_nor2_1)
 
 The clock tree step's repair had already closed the same partition at
-+0.136 ns with 4,122 cells resized and 0.1% more area. So we now repair
++0.136 ns with 4,122 cells resized and 0.1% more area. So the flow now repairs
 setup right after the placer's own resizing (``POST_RESIZE_TCL``, in
 ``flow/scripts/place_repair.tcl``), and leave hold to the tree step.
 

@@ -11,7 +11,7 @@ clock 0.14 ns short::
 
 Synthesis picks an operator's form from the clock and the library alone, so
 the settings left to try were the effort and the goal. Buffer removal was
-already on (``REMOVE_ABC_BUFFERS``). We ran each setting through placement
+already on (``REMOVE_ABC_BUFFERS``). Each setting was run through placement
 of both levels, with the placement repair in place.
 
 .. list-table::

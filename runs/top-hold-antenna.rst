@@ -15,7 +15,7 @@ Of the 4,588 hold buffers, 2,795 came from the route ECO. The router's
 route left 109 ends below the ECO's hold margin of 0.05 ns, the worst at
 -0.003 ns, and the repair padded every end that met hold narrowly, most of
 them scan paths between registers on different clock branches. The repair
-stops padding only when its margin is just under zero. We ran the ECO on
+stops padding only when its margin is just under zero. The ECO was run on
 the same routed database with three margins:
 
 .. list-table::
