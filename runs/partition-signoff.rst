@@ -31,6 +31,37 @@ KLayout ran 862 rules with no marker, and coverage was 99.19% of lines and
 the position queue's target search, both without an effect at the ports
 that the specification fixes), and 20 of 20 in control logic.
 
+Whole run on the bench of commit 89b5ffc
+----------------------------------------
+
+The bench changed after that run (the power-up release and the checks for
+the last two survivors), so the same layout (``final.def`` sha256
+94c60a3e..., ``final.gds`` 8512f527...) was signed off again with
+``signoff run signoff/iex_channel.toml -j 12 --record`` at commit 89b5ffc,
+after the top's signing run (``runs/top-signoff.rst``). It took 92
+minutes::
+
+   PASS  equiv        6 of 6 items passed, 1900 s
+   PASS  lvs          10 of 10 items passed, 2450 s
+   PASS  bench        15 of 15 items passed, 2602 s
+   PASS  slack        42 of 42 items passed, 2703 s
+   PASS  coverage     3 of 3 items passed, 2907 s
+   PASS  routing      6 of 6 items passed, 3800 s
+   PASS  gatesim      22 of 22 items passed, 3902 s
+   PASS  mutants      2 of 2 items passed, 4053 s
+   PASS  drc          3 of 3 items passed, 4342 s
+         note: density was not checked
+   PASS  power        4 of 4 items passed, 5385 s
+   PASS  ir           2 of 2 items passed, 5509 s
+   SIGNOFF PASS iex_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Mutants 30 of 30 and 20 of 20 in control logic; coverage 99.42% of lines
+and 98.23% of branches; IR drop 0.051% on VDD and 0.044% on VSS; setup
++0.261 ns and hold +0.112 ns as before. Power reads 46.43 mW (43.62 mW
+before), since the bench's longer power-up changes the workload run's
+activity; the top's signing run, made before this one, counts each
+partition at 43.62 mW.
+
 SRAM clock advance
 ------------------
 

@@ -32,3 +32,5 @@ fifo-rows-at-edges,filbert_iex,RTL a951a4d,6_final,0.072,0.00,0.092,"global rout
 align-again,filbert_iex,RTL a951a4d,5_1_grt,0.329,,,"global routing excess 3,218, worst 116%",,,top-floorplan.rst
 eco-margin,filbert_iex,RTL a951a4d,sign-off,0.112,,0.104,"global routing excess 2,828, worst 114%",0,919814,top-floorplan.rst
 hold-margin-antenna,filbert_iex,RTL a951a4d,sign-off,0.102,,0.073,"global routing excess 2,828, worst 114%",0,899433,top-hold-antenna.rst
+signing-top,filbert_iex,RTL a951a4d,sign-off,0.102,,0.073,"global routing excess 2,828, worst 114%",0,899433,top-signoff.rst
+signing-channel,iex_channel,RTL a951a4d,sign-off,0.261,,0.112,,0,654841,partition-signoff.rst

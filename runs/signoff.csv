@@ -10,7 +10,7 @@ filbert_iex,exceptions,8
 filbert_iex,hold_slack_ns,0.073367
 filbert_iex,max_delays_ns,26.45
 filbert_iex,period_ns,6.45
-filbert_iex,power_mw,203.205
+filbert_iex,power_mw,205.099
 filbert_iex,setup_slack_ns,0.102208
 filbert_iex,synth_cells,41210
 filbert_iex,timed_endpoints,38476
@@ -26,7 +26,7 @@ iex_channel,exceptions,8
 iex_channel,hold_slack_ns,0.112374
 iex_channel,max_delays_ns,6.45
 iex_channel,period_ns,6.45
-iex_channel,power_mw,43.6246
+iex_channel,power_mw,46.4317
 iex_channel,setup_slack_ns,0.26118
 iex_channel,synth_cells,39269
 iex_channel,timed_endpoints,19232

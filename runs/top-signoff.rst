@@ -1,15 +1,60 @@
-Top level: whole sign-off run
-=============================
+Top level: whole sign-off runs
+==============================
 
-``signoff run signoff/filbert_iex.toml -j 12 --record`` on the layout of
-commit d4bf35b (``make final-top``, thread count 8), with the partition's
-whole run (SIGNOFF PASS) in the same build folder and the bench of commit
-29357b7. It took 84 minutes, most of it in DRC (5,021 s) and mutants
-(4,712 s).
+Two whole runs of ``signoff run signoff/filbert_iex.toml -j 12 --record``
+on the same layout, built by ``make final-top`` on the flow of commit
+d4bf35b (thread count 8), with the partition's whole run (SIGNOFF PASS) in
+the same build folder. The first, on the bench of commit 29357b7, failed
+gatesim on a fault of the bench; the second, on the fixed bench of commit
+89b5ffc, signed the top off.
 
-Result
-------
+Signing run (commit 89b5ffc)
+----------------------------
 
+SIGNOFF PASS in 89 minutes: 30 checks passed, and frozen, rebuilt, faults
+and record did not apply (the run wrote its figures to
+``runs/signoff.csv``). The layout's inputs had the same contents as in
+the first run (``final.def`` sha256 fcdc2630..., ``final.gds``
+bfe68566...). Excerpt::
+
+   PASS  antenna      1 of 1 items passed, 159 s
+   PASS  crossings    7 of 7 items passed, 362 s
+         note: listed with a reason, and not verified: other/rst_n
+   PASS  equiv        6 of 6 items passed, 2005 s
+   PASS  electrical   19 of 19 items passed, 2042 s
+   PASS  slack        45 of 45 items passed, 2046 s
+         note: timed by the project's Liberty views as given, not flat: iex_channel
+   PASS  lvs          12 of 12 items passed, 2407 s
+         note: black boxes, not checked inside: iex_channel (passed in .../signoff/iex_channel/report.json)
+   PASS  routing      6 of 6 items passed, 3947 s
+   PASS  bench        15 of 15 items passed, 3957 s
+   PASS  rtl          7 of 7 items passed, 3985 s
+         note: not a full proof: 293 of 20866 compare points rest on 20000 random cycles
+   PASS  coverage     3 of 3 items passed, 4084 s
+   PASS  gatesim      22 of 22 items passed, 4191 s
+   PASS  power        4 of 4 items passed, 4733 s
+         note: each iex_channel counts with the 43.62 mW of its own run
+   PASS  mutants      2 of 2 items passed, 4869 s
+         note: survivor 91 (control): rtl/iex_position_queue.sv:80: u_channel0.u_position_queue.pin_update stuck at 1
+         note: survivor 106 (control): rtl/iex_fiducial_centroid.sv:60: u_channel3.u_fiducial_centroid.held_valid is never reset
+   PASS  ir           2 of 2 items passed, 4872 s
+   PASS  drc          3 of 3 items passed, 5304 s
+         note: density was not checked
+   SIGNOFF PASS filbert_iex: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Figures: setup +0.102 ns and hold +0.073 ns, 899,433 um2 of cells, 4.85 m
+of wire, 205.1 mW (30.6 mW at the top level itself, each partition
+counted with the 43.62 mW of its own run; 203.2 mW in the first run, whose
+bench had another power-up), a static IR drop of 0.147% (1.76 mV) fed over
+the top level's 68 VDD and 69 VSS pin shapes on TopMetal2, coverage
+98.9% of lines and 96.9% of branches, mutants 30 of 30 caught (two more
+proved equivalent, one set aside by rule) and 18 of 20 in control logic.
+The two control survivors are those of the first run (README, Open).
+
+First run (bench of commit 29357b7)
+-----------------------------------
+
+It took 84 minutes, most of it in DRC (5,021 s) and mutants (4,712 s).
 29 checks passed, gatesim failed, and frozen, rebuilt, faults and record
 did not apply (the run wrote its figures to ``runs/signoff.csv``)::
 
@@ -32,9 +77,9 @@ did not apply (the run wrote its figures to ``runs/signoff.csv``)::
          note: density was not checked
    SIGNOFF FAIL filbert_iex (not signed off): 29 passed; failed: gatesim
 
-Figures: setup +0.102 ns and hold +0.073 ns at sign-off, 899,433 um2 of
-cells, 4.85 m of wire, 203.2 mW (28.7 mW at the top level itself, each partition counted with
-the 43.62 mW of its own run), and a static IR drop of 0.147% (1.76 mV) at
+Figures as in the signing run, but for power: setup +0.102 ns and hold
++0.073 ns at sign-off, 899,433 um2 of cells, 4.85 m of wire, 203.2 mW (28.7 mW at the top level itself, each
+partition counted with the 43.62 mW of its own run), and a static IR drop of 0.147% (1.76 mV) at
 the top level, fed over its 68 VDD and 69 VSS pin shapes on TopMetal2.
 
 The gatesim miss
@@ -42,7 +87,7 @@ The gatesim miss
 
 The crossing run (core clock at 60 ns, slower than ``ring_clk``) failed
 from every random start state, on the synthesized and on the final
-netlist, and also on the RTL when we ran it from a random start: a
+netlist, and also on the RTL from a random start: a
 channel's ``FRAME_ERRORS`` or ``RESERVED_COUNT`` read a random value where
 0 was expected. The all-ones start passed. Both counters are clocked by
 gated clocks and reset asynchronously by the partition's core reset. In a
@@ -66,16 +111,9 @@ After the bench fix
 
 With the bench of commit 14b0134 (the power-up fix and the checks for the
 partition's last two survivors), ``--only gatesim,function`` at both
-levels gave::
-
-   filbert_iex:  PASS bench 15 of 15, coverage 3 of 3, mutants 2 of 2
-                 (30 of 30 caught, 18 of 20 control), gatesim 22 of 22
-   iex_channel:  PASS bench 15 of 15, coverage 3 of 3, mutants 2 of 2
-                 (30 of 30 caught, 20 of 20 control), gatesim 22 of 22
-
-These are partial runs. A whole top run on this bench, which would sign
-the top off if nothing else moves, has not been made. The partition's
-signed-off whole run used the bench of its own time. From one more random
-start (seed 5, which sign-off does not draw) the crossing run still fails
-at its first core clock edge: an output register that starts high has
-seen no reset edge yet when the bench first samples ``inten_tvalid``.
+levels passed first (bench 15 of 15, coverage 3 of 3, mutants 2 of 2,
+gatesim 22 of 22 at each level), and the whole run above then signed the
+top off. From one more random start (seed 5, which sign-off does not
+draw) the crossing run still fails at its first core clock edge: an
+output register that starts high has seen no reset edge yet when the
+bench first samples ``inten_tvalid``.
