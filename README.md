@@ -29,17 +29,18 @@ Each figure names its run; runs/ holds their records. RTL is frozen at
 commit caa0cf1. Two changes came after freeze, each with its reason: a copy
 of the bank select for each row (a951a4d, from a sign-off slack report) and
 assertions that wait for the first reset (a5fd26a, from the top's failing
-gatesim; the netlist is unchanged). The mutants figures come from the bench
-of commit 14b0134 (runs with `--only`), the coverage and bench figures from
-the whole runs. The partition's figures come from the
-flow of commit 4b0b453, the top's from the flow of commit d4bf35b and its
-whole sign-off run (`runs/top-hold-antenna.rst`, `runs/top-signoff.rst`).
+gatesim; the netlist is unchanged). The partition's layout comes from the
+flow of commit 4b0b453, the top's from the flow of commit d4bf35b
+(`runs/top-hold-antenna.rst`). The sign-off figures (bench, coverage,
+mutants, slack, IR) come from the whole runs of both levels at commit
+89b5ffc, on those layouts (`runs/top-signoff.rst`,
+`runs/partition-signoff.rst`, figures in `runs/signoff.csv`).
 
-The partition `iex_channel` is signed off: `signoff run
-signoff/iex_channel.toml` ends in SIGNOFF PASS (30 checks passed). The top
-`filbert_iex` is not: its whole run passed 29 checks and failed gatesim on
-one bench run, whose power-up was too short for a slow core clock (see
-Open).
+Both levels are signed off at commit 89b5ffc: `signoff run
+signoff/iex_channel.toml` ends in SIGNOFF PASS (29 checks passed) and
+`signoff run signoff/filbert_iex.toml` in SIGNOFF PASS (30 checks passed).
+The project's own targets that sign-off does not measure are not all met:
+the die area and the SRAM clock advance stay open (see Open).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -50,11 +51,11 @@ Open).
 | planned size | about 132,000 cells | synthesis 39,269 a partition; after layout 48,870 a partition and 62,636 at the top | partition sign-off `size`, `make final-top` |
 | die | within 7.0 mm2, about 1.2:1, 62% start | 8.657 mm2, 3154.56 x 2744.28 um, 1.150:1, fixed at RTL freeze with scan flops counted (listed in `signoff/pending`) | `doc/plan.rst`, Outline at RTL freeze |
 | instances outside the approved list | none | none in the netlists, DEFs and GDS of both levels | `make check-cells` |
-| static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.049% VDD, 0.043% VSS, fed over all its TopMetal1 pins; top 0.147% (1.76 mV) at the top level alone, fed over all its TopMetal2 pins | `runs/partition-signoff.rst`, `runs/top-signoff.rst` |
+| static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.051% VDD, 0.044% VSS, fed over all its TopMetal1 pins; top 0.147% (1.76 mV) at the top level alone, fed over all its TopMetal2 pins | `runs/partition-signoff.rst`, `runs/top-signoff.rst` |
 | hold buffers | under 2% of cell area | partition 0.39%; top 1.54% (1,796 buffers) | `make check-targets`, `runs/top-hold-antenna.rst` |
 | DRC, LVS, antennas | clean | clean at sign-off at both levels (the top's DRC and LVS take the signed-off partition as a black box; density is not checked) | `runs/partition-signoff.rst`, `runs/top-signoff.rst` |
 | SRAM clock advance | 0.85 to 1.2 ns slow, 0.37 ns fast | 0.56 to 1.25 ns slow, bank 2 alone inside (listed in `signoff/pending`) | `make check-sram-advance` |
-| coverage | 90% of lines and branches | partition 99.19% lines, 97.94% branches; top 98.9% and 96.3% | sign-off `coverage` |
+| coverage | 90% of lines and branches | partition 99.42% lines, 98.23% branches; top 98.9% and 96.9% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 control | partition 100% (30 of 30), control 100%; top 100% (30 of 30), control 90% (18 of 20) | sign-off `mutants` |
 
 ## What is closed and what is open
@@ -66,9 +67,10 @@ every chain; constraints for the func and shift modes at both levels; the
 approved cell list and its check; floorplan, macro, pin, power-grid, clock,
 route ECO and antenna ECO scripts; the partition from synthesis to GDS,
 signed off by a whole `signoff` run; the top from synthesis to GDS with
-every target that the project checks met but the die area, and a whole
-run with its figures recorded in `runs/signoff.csv`; the four-state reset
-check; flat timing and target checks.
+every target that the project checks met but the die area, signed off by
+a whole `signoff` run; both levels' figures recorded in
+`runs/signoff.csv`; the four-state reset check; flat timing and target
+checks.
 
 Open:
 
@@ -78,21 +80,16 @@ Open:
   cap needs a smaller design, not a tighter floorplan. `LANES` stays at 2:
   one lane would come nearer 132,000 cells but cannot reach the throughput
   goal of 2,000 records per 1,000 cycles.
-- The top is not signed off. Its whole run on the flow of commit d4bf35b
-  (`runs/top-signoff.rst`) passed 29 checks, DRC, LVS, antenna, slack,
-  electrical, equivalence, rtl, power, IR and mutants among them, and
-  failed gatesim: the crossing run (core clock at 60 ns) read random
-  status counters from a random start, on the RTL as well as on both
-  netlists. The bench's power-up released the resets for four `ring_clk`
-  cycles only, too few core clock edges for the synchronizers to let go,
-  so the counters' asynchronous reset never fell in simulation. The bench
-  now waits four core clock cycles as well, and gatesim, bench, coverage and
-  mutants pass on it at both levels when run with `--only` (commit
-  14b0134, `runs/top-signoff.rst`). A whole top run on that bench has not
-  been made yet, so the top stays open. From one
-  more random start (seed 5, which sign-off does not draw) the crossing run
-  still fails at its first cycle, since an output register that starts high
-  has seen no reset edge yet when the bench first samples it.
+- The top's first whole run (bench of commit 29357b7) failed gatesim on
+  the crossing run (core clock at 60 ns): the bench's power-up released
+  the resets for four `ring_clk` cycles only, too few core clock edges for
+  the synchronizers to let go, so counters with an asynchronous reset kept
+  their random start in simulation. The bench now waits four core clock
+  cycles as well (commit 14b0134), and the whole run at commit 89b5ffc
+  passed (`runs/top-signoff.rst`). From one more random start (seed 5,
+  which sign-off does not draw) the crossing run still fails at its first
+  cycle, since an output register that starts high has seen no reset edge
+  yet when the bench first samples it.
 - The partitions' port registers still see the clock about 1.2 ns after
   the top's registers, so the top's tree does not reach the partitions'
   clock pins early by their insertion delay. The repair closes the paths
@@ -111,10 +108,13 @@ Open:
   the same count), and the centroid's `held_valid` never reset (the pixel
   input holds its beat valid low through the same core reset, so the
   register is low from the first clock edge in reset).
-  The partition's last two survivors (the centroid's result age and the
-  position queue's target search) are caught by bench checks added after
-  its whole run, and its mutants check then caught all 30 (`--only`); its
-  signed-off whole run predates these bench changes.
+  The partition has no survivor left: its last two (the centroid's result
+  age and the position queue's target search) are caught by bench checks,
+  and its whole run at commit 89b5ffc caught 30 of 30 and 20 of 20.
+- The top's signing run counts each partition's power at 43.62 mW, from
+  the partition's earlier whole run; the partition's run at commit
+  89b5ffc, made after it on the longer power-up, reads 46.43 mW. The top
+  was not run again for that figure alone.
 - Weaknesses: small changes of the flow move slack by tenths of a ns at
   both levels, and the tree builder's latency at the top by 0.8 ns; each
   level's IR drop is fed over all its top-layer pins, which shows little;
