@@ -51,6 +51,11 @@ the top level's 68 VDD and 69 VSS pin shapes on TopMetal2, coverage
 proved equivalent, one set aside by rule) and 18 of 20 in control logic.
 The two control survivors are those of the first run (README, Open).
 
+The partition's whole run, made after this one on the same bench, reads
+46.43 mW for itself. ``signoff run signoff/filbert_iex.toml --only power``
+then counted each partition at that figure and read 216.33 mW for the top
+(SIGNOFF PARTIAL, power alone, 32 minutes).
+
 First run (bench of commit 29357b7)
 -----------------------------------
 

@@ -112,9 +112,10 @@ Open:
   age and the position queue's target search) are caught by bench checks,
   and its whole run at commit 89b5ffc caught 30 of 30 and 20 of 20.
 - The top's signing run counts each partition's power at 43.62 mW, from
-  the partition's earlier whole run; the partition's run at commit
-  89b5ffc, made after it on the longer power-up, reads 46.43 mW. The top
-  was not run again for that figure alone.
+  the partition's earlier whole run (205.1 mW in all); the partition's run
+  at commit 89b5ffc, made after it on the longer power-up, reads 46.43 mW.
+  The top's power check alone (`--only power`) then read 216.3 mW with
+  each partition at 46.43 mW; the whole top run was not repeated for it.
 - Weaknesses: small changes of the flow move slack by tenths of a ns at
   both levels, and the tree builder's latency at the top by 0.8 ns; each
   level's IR drop is fed over all its top-layer pins, which shows little;
