@@ -724,11 +724,19 @@ module filbert_iex_tb;
     out_beats++;
   endtask
 
+  // From a random start state the simulator applies the first core reset at
+  // the first clk edge that finds rst_n low, not at the pin's edge. The port
+  // levels in a core reset are therefore checked from the next edge on.
+  bit core_reset_seen = 0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (inten_tvalid) fail("inten_tvalid high during the core reset");
-      for (int c = 0; c < 4; c++) if (pix_tready[c]) fail($sformatf("pix%0d_tready high during the core reset", c));
-      if (cmap_tready) fail("cmap_tready high during the core reset");
+      if (core_reset_seen) begin
+        if (inten_tvalid) fail("inten_tvalid high during the core reset");
+        for (int c = 0; c < 4; c++) if (pix_tready[c]) fail($sformatf("pix%0d_tready high during the core reset", c));
+        if (cmap_tready) fail("cmap_tready high during the core reset");
+      end
+      core_reset_seen = 1;
       held = 0;
     end else begin
       if (held && !(inten_tvalid && inten_tdata == held_data && inten_tlast == held_last)) begin
