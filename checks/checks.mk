@@ -1,9 +1,11 @@
-# Reset check in four states and scan shift through every chain
+# Reset check in four states, scan shift through every chain and the mutant
+# proofs
 
 CHECK_OUT ?= $(OUT)/shift
 SCAN_FROM ?= $(OUT)
 
-.PHONY: xcheck xcheck-cases scan-shift scan-shift-channel scan-shift-top scan-shift-cases
+.PHONY: xcheck xcheck-cases scan-shift scan-shift-channel scan-shift-top scan-shift-cases \
+    formal-mutants formal-mutants-cases
 
 # Reset check on the RTL
 XCHECK_DIR := $(CHECK_OUT)/xcheck
@@ -101,3 +103,37 @@ scan-shift-cases: $(SHIFT_CELLS)
 	    --netlist $(SCAN_CHANNEL_NETLIST) --top iex_channel --options $(SHIFT_CASES)/missing.f; then \
 	    echo "scan shift passed a level without a chain report"; exit 1; fi
 	@echo "scan shift failed on the broken link, with test_mode low and on the missing report, as it must"
+
+# Proofs that two surviving mutants reach no port
+FORMAL_DIR := $(OUT)/formal
+FORMAL_PROOFS := centroid_held_valid queue_pin_update
+SBY ?= sby
+
+# formal_run: PROOF, TASK, STATUS, EXIT
+# sby finds the files of a proof relative to the folder it runs in, so it
+# runs from checks/formal. The task passes only when it ends in STATUS with
+# exit code EXIT, so an error, a time-out or an undecided proof never does.
+formal_run = ( cd $(ROOT)/checks/formal && $(SBY) -f --prefix $(FORMAL_DIR)/$(1) $(1).sby $(2) ) \
+        > $(FORMAL_DIR)/$(1)_$(2).log 2>&1; status=$$?; \
+    grep -h "DONE\|summary: Elapsed clock\|failed assertion\|reached cover" $(FORMAL_DIR)/$(1)_$(2).log | \
+        sed "s/^SBY *[0-9:]* \[[^]]*\] \(summary: *\)\{0,1\}/$(1) $(2): /"; \
+    [ $$status -eq $(4) ] && grep -q "DONE ($(3), rc=$(4))" $(FORMAL_DIR)/$(1)_$(2).log
+
+formal-mutants:
+	@mkdir -p $(FORMAL_DIR)
+	@for proof in $(FORMAL_PROOFS); do for task in proof reach; do \
+	    $(call formal_run,$${proof},$${task},PASS,0) || failed="$$failed $$proof/$$task"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "formal-mutants failed:$$failed, see $(FORMAL_DIR)"; exit 1; fi
+	@echo "formal-mutants: both proofs pass and reach their condition"
+
+# Each control must fail on its own assertion, not on an error
+formal-mutants-cases:
+	@mkdir -p $(FORMAL_DIR)
+	@for proof in $(FORMAL_PROOFS); do \
+	    if $(call formal_run,$${proof},control,FAIL,2) && \
+	        grep -q "failed assertion .*u_$$proof\." $(FORMAL_DIR)/$${proof}_control.log; then :; \
+	    else failed="$$failed $$proof"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "formal-mutants-cases: control passed or broke:$$failed, see $(FORMAL_DIR)"; exit 1; fi
+	@echo "formal-mutants-cases: both controls failed, as they must"

@@ -28,15 +28,15 @@ bench-signoff-channel:
 # pinned thread count, so their results do not depend on the load.
 test: cases-check
 	$(MAKE) --no-print-directory -j 3 bench-signoff-top bench-signoff-channel ci-flow
-	$(MAKE) --no-print-directory check-cells-cases check-floorplan-cases
-	@echo "make test: 5 passed, 0 failed"
+	$(MAKE) --no-print-directory check-cells-cases check-floorplan-cases formal-mutants formal-mutants-cases
+	@echo "make test: every step passed"
 
 # Whole sign-off
 # Every level from a clean build to GDS, the sign-off command on each level,
 # the partition first, and the project's own checks. Every step runs, and
 # the target fails at the end if any of them failed.
 SIGNOFF_STEPS := final-channel abstract-channel final-top signoff-channel signoff-top \
-    check-cells check-targets check-sram-advance flat-timing scan-shift xcheck
+    check-cells check-targets check-sram-advance flat-timing scan-shift xcheck formal-mutants
 
 signoff:
 	rm -rf $(OUT)/lib $(OUT)/stamps $(OUT)/cases $(CHANNEL_DIR) $(TOP_DIR)
