@@ -116,8 +116,13 @@ Plan review
        partition of commit 4b0b453 the advance is 0.56 to 1.25 ns at the
        slow corner (bank 2 inside the window, the others outside), since
        the registers that talk to one bank are clocked up to 0.47 ns apart
-       and the window is 0.35 ns wide. Open, listed in signoff/pending
-       (runs/partition-signoff.rst gives the causes found). Hold buffers
+       and the window is 0.35 ns wide. Open, listed in signoff/pending.
+       The timing repair after the tree places the design again and moves
+       tree buffers and registers apart. Trial layouts that hold them in
+       place and resize the taps on the routed partition put all five banks
+       in the slow window and three of five in the fast one, but with
+       ``buf_16`` taps, which the approved list leaves out; they are not in
+       the flow (runs/sram-clock-advance.rst). Hold buffers
        are 0.39% of the partition's cell area and 1.54% of the top's
        (flow of commit d4bf35b, runs/top-hold-antenna.rst)
    * - R12

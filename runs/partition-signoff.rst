@@ -62,6 +62,30 @@ before), since the bench's longer power-up changes the workload run's
 activity; the top's signing run, made before this one, counts each
 partition at 43.62 mW.
 
+Bench groups on the bench of commit c9df74d
+-------------------------------------------
+
+The bench changed once more at commit c9df74d: the port levels in a core
+reset are checked from the edge after the first one that applies the reset,
+since from a random start state the registers have seen no reset edge
+before it. The layout is unchanged, so only the groups that run the bench
+were run again, with ``signoff run signoff/iex_channel.toml --only
+bench,gatesim,coverage,mutants -j 6`` (77 minutes, beside the top's whole
+run)::
+
+   PASS  bench        15 of 15 items passed, 2939 s
+         note: tested through a level above, as filbert_iex_tb.dut.u_channel0, filbert_iex_tb.dut.u_channel1, filbert_iex_tb.dut.u_channel2, filbert_iex_tb.dut.u_channel3
+   PASS  coverage     3 of 3 items passed, 3005 s
+   PASS  mutants      2 of 2 items passed, 3601 s
+   PASS  gatesim      22 of 22 items passed, 4640 s
+   figures: bench_clusters_per_kcycle=2000 bench_line_latency_cycles=271 bench_fiducial_loop_cycles=122
+   SIGNOFF PARTIAL iex_channel (not signed off): 4 passed; not run: lock, design, size, equiv, ...
+
+Coverage is 99.42% of lines and 98.23% of branches and mutants 100% and
+100% in control logic, as in the whole run above. The partition's other
+groups were not run again at this commit; its last whole run is the one at
+commit 89b5ffc.
+
 SRAM clock advance
 ------------------
 
@@ -87,7 +111,9 @@ and was not kept. What the trials showed:
   talk to a bank must lie within about 0.16 ns of each other, not the
   whole 0.35 ns of the slow window.
 
-The item stays open (``sram_advance`` in ``signoff/pending``). The banks'
+The item stays open (``sram_advance`` in ``signoff/pending``);
+``runs/sram-clock-advance.rst`` finds the cause in the repair after the
+tree and records trial fixes. The banks'
 input hold is met by the advance that is there: sign-off's hold slack is
 +0.112 ns.
 

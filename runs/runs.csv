@@ -34,3 +34,8 @@ eco-margin,filbert_iex,RTL a951a4d,sign-off,0.112,,0.104,"global routing excess 
 hold-margin-antenna,filbert_iex,RTL a951a4d,sign-off,0.102,,0.073,"global routing excess 2,828, worst 114%",0,899433,top-hold-antenna.rst
 signing-top,filbert_iex,RTL a951a4d,sign-off,0.102,,0.073,"global routing excess 2,828, worst 114%",0,899433,top-signoff.rst
 signing-channel,iex_channel,RTL a951a4d,sign-off,0.261,,0.112,,0,654841,partition-signoff.rst
+advance-trial-a,iex_channel,RTL a951a4d,6_final,0.058,0.00,0.074,,0,645349,sram-clock-advance.rst
+advance-trial-b,iex_channel,RTL a951a4d,6_final,0.057,0.00,0.071,,0,644673,sram-clock-advance.rst
+advance-trial-c,iex_channel,RTL a951a4d,6_final,0.024,0.00,0.091,,0,644415,sram-clock-advance.rst
+advance-trial-d,iex_channel,RTL a951a4d,6_final,0.056,0.00,0.051,,0,637537,sram-clock-advance.rst
+advance-trial-e,iex_channel,RTL a951a4d,6_final,0.054,0.00,0.053,,0,646258,sram-clock-advance.rst

@@ -10,7 +10,7 @@ filbert_iex,exceptions,8
 filbert_iex,hold_slack_ns,0.073367
 filbert_iex,max_delays_ns,26.45
 filbert_iex,period_ns,6.45
-filbert_iex,power_mw,205.099
+filbert_iex,power_mw,216.328
 filbert_iex,setup_slack_ns,0.102208
 filbert_iex,synth_cells,41210
 filbert_iex,timed_endpoints,38476

@@ -1,15 +1,55 @@
 Top level: whole sign-off runs
 ==============================
 
-Two whole runs of ``signoff run signoff/filbert_iex.toml -j 12 --record``
-on the same layout, built by ``make final-top`` on the flow of commit
-d4bf35b (thread count 8), with the partition's whole run (SIGNOFF PASS) in
-the same build folder. The first, on the bench of commit 29357b7, failed
-gatesim on a fault of the bench; the second, on the fixed bench of commit
-89b5ffc, signed the top off.
+Three whole runs of ``signoff run signoff/filbert_iex.toml --record`` on
+the same layout, built by ``make final-top`` on the flow of commit d4bf35b
+(thread count 8), with the partition's whole run (SIGNOFF PASS, commit
+89b5ffc) in the same build folder. The first, on the bench of commit
+29357b7, failed gatesim on a fault of the bench; the second, on the fixed
+bench of commit 89b5ffc, signed the top off; the third, on the bench of
+commit c9df74d, signed it off again.
 
-Signing run (commit 89b5ffc)
+Signing run (commit c9df74d)
 ----------------------------
+
+The bench's check of the port levels in a core reset now starts at the edge
+after the first one that applies the reset, since from a random start state
+(seed 5) the crossing run failed at its first core clock edge before any
+register had seen a reset edge. The layout's inputs were those of the runs
+below. ``signoff run signoff/filbert_iex.toml -j 8 --record`` ended in
+SIGNOFF PASS in 107 minutes, with the partition's bench groups running
+beside it (``runs/partition-signoff.rst``). Excerpt::
+
+   PASS  crossings    7 of 7 items passed, 1976 s
+         note: listed with a reason, and not verified: other/rst_n
+   PASS  lvs          12 of 12 items passed, 2473 s
+         note: black boxes, not checked inside: iex_channel (passed in .../signoff/iex_channel/report.json)
+   PASS  coverage     3 of 3 items passed, 4601 s
+   PASS  slack        45 of 45 items passed, 4692 s
+         note: timed by the project's Liberty views as given, not flat: iex_channel
+   PASS  bench        15 of 15 items passed, 4945 s
+   PASS  gatesim      22 of 22 items passed, 5614 s
+   PASS  power        4 of 4 items passed, 5832 s
+         note: each iex_channel counts with the 46.43 mW of its own run
+   PASS  ir           2 of 2 items passed, 5951 s
+   PASS  mutants      2 of 2 items passed, 6170 s
+         note: survivor 91 (control): rtl/iex_position_queue.sv:80: u_channel0.u_position_queue.pin_update stuck at 1
+         note: survivor 106 (control): rtl/iex_fiducial_centroid.sv:60: u_channel3.u_fiducial_centroid.held_valid is never reset
+   PASS  drc          3 of 3 items passed, 6409 s
+         note: density was not checked
+   figures: ... cell_area_um2=8.9943e+05 wire_length_um=4.8547e+06 power_mw=216.33 period_ns=6.45 setup_slack_ns=0.10221 hold_slack_ns=0.073367
+   SIGNOFF PASS filbert_iex: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Figures: setup +0.102 ns and hold +0.073 ns, 216.33 mW with each partition
+at the 46.43 mW of its own run, IR drop 0.147% (1.76 mV), coverage 98.92%
+of lines and 96.95% of branches, mutants 30 of 30 and 18 of 20 in control
+logic. The two control survivors are the same as before, and
+``make formal-mutants`` proves that neither can change a port of the top
+(``checks/README.rst``, Mutant proofs). The run rewrote the top's figures
+in ``runs/signoff.csv``.
+
+Earlier signing run (commit 89b5ffc)
+------------------------------------
 
 SIGNOFF PASS in 89 minutes: 30 checks passed, and frozen, rebuilt, faults
 and record did not apply (the run wrote its figures to
@@ -119,6 +159,7 @@ partition's last two survivors), ``--only gatesim,function`` at both
 levels passed first (bench 15 of 15, coverage 3 of 3, mutants 2 of 2,
 gatesim 22 of 22 at each level), and the whole run above then signed the
 top off. From one more random start (seed 5, which sign-off does not
-draw) the crossing run still fails at its first core clock edge: an
-output register that starts high has seen no reset edge yet when the
-bench first samples ``inten_tvalid``.
+draw) the crossing run still failed at its first core clock edge: an
+output register that starts high had seen no reset edge yet when the
+bench first sampled ``inten_tvalid``. The bench of commit c9df74d checks
+from the next edge.

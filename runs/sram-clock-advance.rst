@@ -1,0 +1,132 @@
+SRAM clock advance: why the banks' registers spread, and trial fixes
+===================================================================
+
+The partition's five line buffer banks must be clocked 0.85 to 1.2 ns ahead
+of every register that talks to them at the slow corner, and at least
+0.37 ns ahead at the fast corner. The signed-off partition (flow of commit
+4b0b453) meets that at the slow corner on bank 2 alone. These trials looked
+for the cause and tried fixes on the same RTL and floorplan, in a work tree
+of commit 6e40870. None of them is in the flow on main, and the signed-off
+layout is unchanged. The advance figures below all come from the project's
+own check (``scripts/check_sram_advance.tcl``, one corner a session, on
+extracted wires of the final database).
+
+Cause
+-----
+
+The tree builder leaves each bank's registers within about 0.1 ns of each
+other. The tap step hangs each bank on the tree within its window, and the
+timing repair after the tree then undoes both. The tree step's log of the
+signed-off flow shows it for bank 4, where the advance goes from 1.063 to
+1.159 ns before the repair to 0.864 to 1.310 ns after it::
+
+   macro_clocks: u_line_buffer.u_bank4.u_macro/A_CLK on clk, 0.317 ns, advance 1.063 to 1.159, at the fast corner from 0.436
+   ...
+   macro_clocks: u_line_buffer.u_bank4.u_macro/A_CLK on clk, 0.325 ns, advance 0.864 to 1.310, at the fast corner from 0.349
+
+Holding the clock cells and nets (``dont_touch``) did not stop it. The
+repair also places the design again ("The cells were placed again, and put
+back for the sake of slews and loads"), and that moves tree buffers and
+registers apart. The spread within each bank's registers stayed at 0.06 to
+0.1 ns through the repair only once every tree buffer and every register
+on the tree was also held in place (status ``FIRM``) from the tree step on.
+
+Routing adds a second shift. On the routed partition the registers came
+0.13 to 0.2 ns later than their estimates, and the tap chains, routed on
+the upper metals, came 0.04 to 0.14 ns earlier, since estimated clock wires
+use 2.5 ohm/um. The advance therefore grows by 0.2 to 0.3 ns at the slow
+corner and by about 0.1 ns at the fast corner between the tree step and
+the final database. A few registers deep in the bank channels came 0.2 ns
+later again on the routed leaves (``u_line_buffer.write_enable[4]`` and
+``request_enable[0]``), and these alone set each of their bank's spreads.
+
+Runs
+----
+
+Each run is the partition flow at eight threads from the same synthesized
+netlist, with what the row names added to the run above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - banks in the window, slow
+     - banks in the window, fast
+     - widest spread of one bank's registers, slow (ns)
+     - final setup / hold (ns)
+   * - signed off
+     - none
+     - 1 of 5 (0.555 to 1.252)
+     - 3 of 5 (from 0.233)
+     - 0.474
+     - 0.055 / 0.081
+   * - A
+     - clock cells held; far banks tapped from the port, a ``buf_8`` every
+       400 um
+     - 0 of 5 (0.543 to 1.200)
+     - 0 of 5 (from 0.234)
+     - 0.370
+     - 0.058 / 0.074
+   * - B
+     - clock nets held too; a ``buf_8`` every 800 um
+     - 0 of 5 (0.730 to 1.435)
+     - 1 of 5 (from 0.307)
+     - 0.599
+     - 0.057 / 0.071
+   * - C
+     - tree buffers held in place
+     - not checked
+     - not checked
+     - 0.33 to 0.38 after the repair (estimated)
+     - 0.024 / 0.091
+   * - D
+     - registers on the tree held in place too
+     - 0 of 5 (1.037 to 1.557)
+     - 5 of 5 (from 0.444)
+     - 0.368
+     - 0.056 / 0.051
+   * - E
+     - taps aimed at 0.65 to 0.9 ns (fast from 0.3 ns) for the growth in
+       routing
+     - 3 of 5 (0.831 to 1.226)
+     - 3 of 5 (from 0.342)
+     - 0.318
+     - 0.054 / 0.053
+   * - E with tap resizing
+     - each tap chain's buffers resized on extracted wires of E's routed
+       database, and their nets routed again
+     - 5 of 5 (0.851 to 1.198)
+     - 3 of 5 (bank 0 from 0.365, bank 4 from 0.344)
+     - 0.342
+     - not timed
+
+The resizing step tries every size from ``buf_1`` to ``buf_16`` for each
+buffer of a chain and keeps the one that lands the bank nearest the middle
+of its window. It chose ``buf_16`` on four chains, and ``buf_16`` is not on
+the approved cell list, so this layout would fail the cell check; a flow
+stage must keep to ``buf_1`` to ``buf_8``, which narrows its reach. It reads the fast corner as the least arrival over both
+corners in one session, which comes out about 0.025 ns below what the
+check reads in a fast-only session, so it took bank 4 for lost where a
+larger buffer would have met both corners (its slow advance was 0.851 to
+1.032 ns, with 0.17 ns to spare). Bank 0 cannot meet both: its registers
+span 0.342 ns at the slow corner, against a window of 0.35 ns, because of
+``request_enable[0]`` on a late leaf.
+
+The top's flow also ran on run E's partition views, in the same work tree,
+and routed clean: its final stage report read 63,301 cells, setup +0.012 ns
+and hold 0.000 ns, against 62,636 cells, +0.074 ns and +0.012 ns on the
+signed-off partition. No sign-off run was made on it.
+
+Open
+----
+
+``sram_advance`` stays open in ``signoff/pending``. What the trials point
+to, in order: hold the tree and its registers in place after the tree step
+(run D), aim the taps for the growth in routing (run E), resize or re-tap the
+taps on the routed database with approved cells, reading each corner in a
+session of its own, and keep
+the few bank registers that sit deep in the bank channels off late leaves.
+The trials' scripts stand on the branch ``trial/bank-clock-hold``. Each
+change moves the partition's layout, so the partition's views, the top's
+layout and both whole sign-off runs follow from it.
