@@ -31,16 +31,21 @@ of the bank select for each row (a951a4d, from a sign-off slack report) and
 assertions that wait for the first reset (a5fd26a, from the top's failing
 gatesim; the netlist is unchanged). The partition's layout comes from the
 flow of commit 4b0b453, the top's from the flow of commit d4bf35b
-(`runs/top-hold-antenna.rst`). The sign-off figures (bench, coverage,
-mutants, slack, IR) come from the whole runs of both levels at commit
-89b5ffc, on those layouts (`runs/top-signoff.rst`,
-`runs/partition-signoff.rst`, figures in `runs/signoff.csv`).
+(`runs/top-hold-antenna.rst`). The top's sign-off figures come from its
+whole run at commit c9df74d, and the partition's from its whole run at
+commit 89b5ffc, both on those layouts (`runs/top-signoff.rst`,
+`runs/partition-signoff.rst`, figures in `runs/signoff.csv`). Commits
+after c9df74d change checks and records only.
 
-Both levels are signed off at commit 89b5ffc: `signoff run
-signoff/iex_channel.toml` ends in SIGNOFF PASS (29 checks passed) and
-`signoff run signoff/filbert_iex.toml` in SIGNOFF PASS (30 checks passed).
-The project's own targets that sign-off does not measure are not all met:
-the die area and the SRAM clock advance stay open (see Open).
+The top is signed off at commit c9df74d: `signoff run
+signoff/filbert_iex.toml` ends in SIGNOFF PASS (30 checks passed). The
+partition was signed off by a whole run at commit 89b5ffc (SIGNOFF PASS,
+29 checks passed). Between the two only the bench changed (the check of
+the port levels in a core reset starts one edge later), and the
+partition's bench, gatesim, coverage and mutant groups passed again on it
+at c9df74d (`--only`, so SIGNOFF PARTIAL); its other groups were not run
+again. The project's own targets that sign-off does not measure are not
+all met: the die area and the SRAM clock advance stay open (see Open).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -52,11 +57,12 @@ the die area and the SRAM clock advance stay open (see Open).
 | die | within 7.0 mm2, about 1.2:1, 62% start | 8.657 mm2, 3154.56 x 2744.28 um, 1.150:1, fixed at RTL freeze with scan flops counted (listed in `signoff/pending`) | `doc/plan.rst`, Outline at RTL freeze |
 | instances outside the approved list | none | none in the netlists, DEFs and GDS of both levels | `make check-cells` |
 | static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.051% VDD, 0.044% VSS, fed over all its TopMetal1 pins; top 0.147% (1.76 mV) at the top level alone, fed over all its TopMetal2 pins | `runs/partition-signoff.rst`, `runs/top-signoff.rst` |
+| power, workload run | none set | 216.33 mW, each partition at 46.43 mW | top sign-off `power` at c9df74d |
 | hold buffers | under 2% of cell area | partition 0.39%; top 1.54% (1,796 buffers) | `make check-targets`, `runs/top-hold-antenna.rst` |
 | DRC, LVS, antennas | clean | clean at sign-off at both levels (the top's DRC and LVS take the signed-off partition as a black box; density is not checked) | `runs/partition-signoff.rst`, `runs/top-signoff.rst` |
-| SRAM clock advance | 0.85 to 1.2 ns slow, 0.37 ns fast | 0.56 to 1.25 ns slow, bank 2 alone inside (listed in `signoff/pending`) | `make check-sram-advance` |
-| coverage | 90% of lines and branches | partition 99.42% lines, 98.23% branches; top 98.9% and 96.9% | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 control | partition 100% (30 of 30), control 100%; top 100% (30 of 30), control 90% (18 of 20) | sign-off `mutants` |
+| SRAM clock advance | 0.85 to 1.2 ns slow, 0.37 ns fast | 0.56 to 1.25 ns slow, bank 2 alone inside; 3 of 5 banks at fast (listed in `signoff/pending`) | `make check-sram-advance`, `runs/sram-clock-advance.rst` |
+| coverage | 90% of lines and branches | partition 99.42% lines, 98.23% branches; top 98.92% and 96.95% | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 control | partition 100% (30 of 30), control 100%; top 100% (30 of 30), control 90% (18 of 20), the two survivors proven unable to reach a port | sign-off `mutants`, `make formal-mutants` |
 
 ## What is closed and what is open
 
@@ -64,11 +70,12 @@ Closed: the specification, the reference model and the self-checking
 testbench; RTL of every unit at full size, frozen at caa0cf1; scan in every
 flop of both levels, stitched by location, with a shift simulation through
 every chain; constraints for the func and shift modes at both levels; the
-approved cell list and its check; floorplan, macro, pin, power-grid, clock,
+approved cell list and its check; proofs that the top's two surviving
+mutants cannot change a port; floorplan, macro, pin, power-grid, clock,
 route ECO and antenna ECO scripts; the partition from synthesis to GDS,
 signed off by a whole `signoff` run; the top from synthesis to GDS with
 every target that the project checks met but the die area, signed off by
-a whole `signoff` run; both levels' figures recorded in
+a whole `signoff` run on the current bench; both levels' figures recorded in
 `runs/signoff.csv`; the four-state reset check; flat timing and target
 checks.
 
@@ -80,16 +87,9 @@ Open:
   cap needs a smaller design, not a tighter floorplan. `LANES` stays at 2:
   one lane would come nearer 132,000 cells but cannot reach the throughput
   goal of 2,000 records per 1,000 cycles.
-- The top's first whole run (bench of commit 29357b7) failed gatesim on
-  the crossing run (core clock at 60 ns): the bench's power-up released
-  the resets for four `ring_clk` cycles only, too few core clock edges for
-  the synchronizers to let go, so counters with an asynchronous reset kept
-  their random start in simulation. The bench now waits four core clock
-  cycles as well (commit 14b0134), and the whole run at commit 89b5ffc
-  passed (`runs/top-signoff.rst`). From one more random start (seed 5,
-  which sign-off does not draw) the crossing run still fails at its first
-  cycle, since an output register that starts high has seen no reset edge
-  yet when the bench first samples it.
+- The partition's last whole run is at commit 89b5ffc; at c9df74d, whose
+  bench checks the port levels in a core reset one edge later, only its
+  bench-driven groups were run again.
 - The partitions' port registers still see the clock about 1.2 ns after
   the top's registers, so the top's tree does not reach the partitions'
   clock pins early by their insertion delay. The repair closes the paths
@@ -98,24 +98,20 @@ Open:
 - The placer puts the Kalman filter at the west end of the spine, against
   the floorplan (finding R10).
 - The SRAM clock advance misses its window on the routed partition
-  (`sram_advance`); `runs/partition-signoff.rst` gives the causes found.
-  The banks' input hold is met at sign-off.
-- Surviving mutants at the top, both judged unobservable at the ports by
-  reading the RTL (not proven):
-  the position queue's `pin_update` stuck at 1 (the top raises `pos_valid`
-  for an ordinary beat only when every channel's registered `pos_ready`
-  was high, and `pos_ready` implies `pos_ready_update`, since both compare
-  the same count), and the centroid's `held_valid` never reset (the pixel
-  input holds its beat valid low through the same core reset, so the
-  register is low from the first clock edge in reset).
-  The partition has no survivor left: its last two (the centroid's result
-  age and the position queue's target search) are caught by bench checks,
-  and its whole run at commit 89b5ffc caught 30 of 30 and 20 of 20.
-- The top's signing run counts each partition's power at 43.62 mW, from
-  the partition's earlier whole run (205.1 mW in all); the partition's run
-  at commit 89b5ffc, made after it on the longer power-up, reads 46.43 mW.
-  The top's power check alone (`--only power`) then read 216.3 mW with
-  each partition at 46.43 mW; the whole top run was not repeated for it.
+  (`sram_advance`). The repair after the tree places the design again and
+  moves tree buffers and registers apart, which spreads each bank's
+  registers by up to 0.47 ns against a window of 0.35 ns. Trial layouts
+  that hold the tree and its registers in place and resize the taps on
+  the routed database put all five banks in the slow window and three in
+  the fast one, but with a tap cell that the approved list leaves out;
+  none is in the flow yet (`runs/sram-clock-advance.rst`). The banks'
+  input hold is met at sign-off.
+- Two control mutants survive at the top: the position queue's
+  `pin_update` stuck at 1 and the centroid's `held_valid` never reset.
+  No test can catch them, since `make formal-mutants` proves that neither
+  changes the value its one use reads (for `pin_update`, given the top's
+  sender), and sign-off still counts them as survivors (18 of 20). The
+  partition has no survivor left.
 - Weaknesses: small changes of the flow move slack by tenths of a ns at
   both levels, and the tree builder's latency at the top by 0.8 ns; each
   level's IR drop is fed over all its top-layer pins, which shows little;
@@ -128,13 +124,17 @@ Open:
   repairs hold to -0.001 ns in its own reading, and sign-off read +0.073
   ns, with no path-by-path comparison of the two; the antenna ECO's
   scripts count among the scripts that every level's stages depend on, so
-  an edit to them reruns both levels' stages, with identical results.
+  an edit to them reruns both levels' stages, with identical results;
+  the proof for the centroid's survivor models the mutant as a register
+  that loads in a reset too, so the longer stretch of a mutant that keeps
+  its value through a reset is argued from the reset values, not proven.
 
 ## Building and testing
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts
 in `$FLOW_HOME`, OpenROAD (`openroad`, whose antenna checker drives the
-top's antenna ECO), Verilator, Python 3, and the machine's `signoff` command,
+top's antenna ECO), Verilator, SymbiYosys (`sby`, with Yosys, ABC and Yices)
+for the mutant proofs, Python 3, and the machine's `signoff` command,
 which is the project's sign-off. The synthesis, place-and-route, simulation
 and equivalence tools, their versions and which runs each step are listed in
 [tools/README.rst](tools/README.rst).
@@ -146,7 +146,8 @@ The test command, which continuous integration runs:
 It checks the reference model and that the committed test cases are what it
 generates, runs `signoff run --only lock,design,bench,coverage` at both
 levels (with mutants at the top), shows the cell and floorplan checks
-failing on their bad inputs, and takes both levels from a clean build to
+failing on their bad inputs, runs the mutant proofs and their failing
+controls, and takes both levels from a clean build to
 GDS through the route ECO (`make ci-flow`, side by side with the two
 function runs), with the SRAM advance, target,
 scan shift and reset checks and their bad inputs, early sign-off, and
@@ -156,6 +157,6 @@ equivalence of both final netlists with the RTL. A miss listed in
 `make signoff` rebuilds every level from a clean build to GDS, runs the
 `signoff` command on the partition and then the top, and runs the project's
 own checks (cells, targets, SRAM advance, flat timing, scan shift, reset
-check); it reports every failing step at the end. Other targets: `make sim`
+check, mutant proofs); it reports every failing step at the end. Other targets: `make sim`
 (every bench run in Verilator), `make final-channel`, `make final-top`,
 `make pictures`.
