@@ -117,9 +117,9 @@ A second version of the step kept to ``buf_1`` to ``buf_8``, worked in
 rounds (resize, route the touched nets, extract again) and could move a
 chain's head to another tree net within 150 um. On run E's routed
 partition it found no such net, and sizes alone left every bank outside
-its window by 0.04 to 0.1 ns (fast corner, read with a 0.03 ns margin for
-the least-arrival reading), so a re-tap must allow a longer wire or move
-the chain.
+its window by 0.05 to 0.1 ns, with the fast corner read at a margin of
+0.03 ns for the least-arrival reading. A re-tap must therefore allow a
+longer wire or move the chain.
 
 The top's flow also ran on run E's partition views, in the same work tree,
 and routed clean: its final stage report read 63,301 cells, setup +0.012 ns
