@@ -118,11 +118,11 @@ Plan review
        the registers that talk to one bank are clocked up to 0.47 ns apart
        and the window is 0.35 ns wide. Open, listed in signoff/pending.
        The timing repair after the tree places the design again and moves
-       tree buffers and registers apart. Trial layouts that hold them in
-       place and resize the taps on the routed partition put all five banks
-       in the slow window and three of five in the fast one, but with
-       ``buf_16`` taps, which the approved list leaves out; they are not in
-       the flow (runs/sram-clock-advance.rst). Hold buffers
+       tree buffers and registers apart. A trial layout that holds them in
+       place, aims the taps for routing and moves taps and one register on
+       the routed partition put all five banks in both windows on one
+       database; it is not in the flow or signed off yet
+       (runs/sram-clock-advance.rst). Hold buffers
        are 0.39% of the partition's cell area and 1.54% of the top's
        (flow of commit d4bf35b, runs/top-hold-antenna.rst)
    * - R12

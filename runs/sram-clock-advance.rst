@@ -100,6 +100,14 @@ netlist, with what the row names added to the run above it.
      - 3 of 5 (bank 0 from 0.365, bank 4 from 0.344)
      - 0.342
      - not timed
+   * - E with the tap step in rounds
+     - approved sizes only, re-taps up to 900 um from the chain's head, and
+       a bank register far behind the rest moved to a nearer leaf; each
+       round routed and extracted again
+     - 5 of 5 (0.878 to 1.199)
+     - 5 of 5 (from 0.378)
+     - 0.259
+     - 0.054 / 0.053
 
 The resizing step tries every size from ``buf_1`` to ``buf_16`` for each
 buffer of a chain and keeps the one that lands the bank nearest the middle
@@ -118,8 +126,33 @@ rounds (resize, route the touched nets, extract again) and could move a
 chain's head to another tree net within 150 um. On run E's routed
 partition it found no such net, and sizes alone left every bank outside
 its window by 0.05 to 0.1 ns, with the fast corner read at a margin of
-0.03 ns for the least-arrival reading. A re-tap must therefore allow a
-longer wire or move the chain.
+0.03 ns for the least-arrival reading.
+
+The third version, the last row of the table, lets a chain's head move to
+any tree net of the clock's own polarity within 900 um, so that bank 2
+moved to the port's net and bank 4 to the first tree net, and it moves a
+bank register that lies more than 0.1 ns behind the rest of its bank to a
+leaf within 80 um that the tree reaches earlier
+(``u_line_buffer.request_enable[0]``, from a leaf whose parent net was
+routed at 388 fF round the banks to one 0.2 ns earlier). A bank does not
+go back to a net it has left, and the margins are 0.01 ns at the slow
+corner and 0.02 ns at the fast one. It stopped after two routed rounds,
+when no move improved on the windows less their margins, and the
+project's check, which reads without margins, then found every bank
+inside both windows. Each incremental global route first left an overflow
+(24 and 7) and cleared it by routing the nets around again, and the final
+stage report read the same slack as before the step, with no router
+violation::
+
+   slow   u_line_buffer.u_bank0.u_macro/A_CLK                114     0.775     0.878     1.041      pass
+   slow   u_line_buffer.u_bank4.u_macro/A_CLK                114     0.633     1.018     1.199      pass
+   check_sram_advance: 5 SRAM clock pins within 0.85 to 1.2 ns at the slow corner
+   fast   u_line_buffer.u_bank3.u_macro/A_CLK                114     0.303     0.378     0.508      pass
+   check_sram_advance: 5 SRAM clock pins within 0.37 to inf ns at the fast corner
+   figures: stage tap_eco cells 47822 cell_area_um2 646226 setup_wns_ns 0.054 setup_tns_ns 0.00 hold_wns_ns 0.053
+
+Bank 4 lands 1 ps inside the slow window, so the step's margins are thin,
+and it was run by hand on one database, not as a stage of the flow.
 
 The top's flow also ran on run E's partition views, in the same work tree,
 and routed clean: its final stage report read 63,301 cells, setup +0.012 ns
@@ -129,12 +162,10 @@ signed-off partition. No sign-off run was made on it.
 Open
 ----
 
-``sram_advance`` stays open in ``signoff/pending``. What the trials point
-to, in order: hold the tree and its registers in place after the tree step
-(run D), aim the taps for the growth in routing (run E), resize or re-tap the
-taps on the routed database with approved cells, reading each corner in a
-session of its own, and keep
-the few bank registers that sit deep in the bank channels off late leaves.
-The trials' scripts stand on the branch ``trial/bank-clock-hold``. Each
+``sram_advance`` stays open in ``signoff/pending``, since no signed-off
+layout has it yet. The trials close it on one database with three
+changes: hold the tree and its registers in place after the tree step
+(run D), aim the taps for the growth in routing (run E), and run the tap
+step in rounds on the routed database after the route ECO. The trials' scripts stand on the branch ``trial/bank-clock-hold``. Each
 change moves the partition's layout, so the partition's views, the top's
 layout and both whole sign-off runs follow from it.

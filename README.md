@@ -100,12 +100,13 @@ Open:
 - The SRAM clock advance misses its window on the routed partition
   (`sram_advance`). The repair after the tree places the design again and
   moves tree buffers and registers apart, which spreads each bank's
-  registers by up to 0.47 ns against a window of 0.35 ns. Trial layouts
-  that hold the tree and its registers in place and resize the taps on
-  the routed database put all five banks in the slow window and three in
-  the fast one, but with a tap cell that the approved list leaves out;
-  none is in the flow yet (`runs/sram-clock-advance.rst`). The banks'
-  input hold is met at sign-off.
+  registers by up to 0.47 ns against a window of 0.35 ns. A trial layout
+  that holds the tree and its registers in place, aims the taps for the
+  growth in routing and then moves taps and one register on the routed
+  database put all five banks in both windows, with the same slack; it
+  was made by hand on one database and is neither in the flow nor signed
+  off (`runs/sram-clock-advance.rst`). The banks' input hold is met at
+  sign-off.
 - Two control mutants survive at the top: the position queue's
   `pin_update` stuck at 1 and the centroid's `held_valid` never reset.
   No test can catch them, since `make formal-mutants` proves that neither
