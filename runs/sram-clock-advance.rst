@@ -152,7 +152,7 @@ violation::
    figures: stage tap_eco cells 47822 cell_area_um2 646226 setup_wns_ns 0.054 setup_tns_ns 0.00 hold_wns_ns 0.053
 
 Bank 4 lands 1 ps inside the slow window, so the step's margins are thin,
-and it was run by hand on one database, not as a stage of the flow.
+and it was run on one database outside the flow, not as a stage of it.
 
 The top's flow also ran on run E's partition views, in the same work tree,
 and routed clean: its final stage report read 63,301 cells, setup +0.012 ns
