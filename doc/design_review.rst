@@ -120,8 +120,8 @@ Plan review
        The timing repair after the tree places the design again and moves
        tree buffers and registers apart. A trial layout that holds them in
        place, aims the taps for routing and moves taps and one register on
-       the routed partition put all five banks in both windows on one
-       database; it is not in the flow or signed off yet
+       the routed partition put all five banks in both windows; it stands
+       on a trial branch of the flow and is not signed off yet
        (runs/sram-clock-advance.rst). Hold buffers
        are 0.39% of the partition's cell area and 1.54% of the top's
        (flow of commit d4bf35b, runs/top-hold-antenna.rst)

@@ -151,8 +151,13 @@ violation::
    check_sram_advance: 5 SRAM clock pins within 0.37 to inf ns at the fast corner
    figures: stage tap_eco cells 47822 cell_area_um2 646226 setup_wns_ns 0.054 setup_tns_ns 0.00 hold_wns_ns 0.053
 
-Bank 4 lands 1 ps inside the slow window, so the step's margins are thin,
-and it was run on one database outside the flow, not as a stage of it.
+Bank 4 lands 1 ps inside the slow window, so the step's margins are thin.
+On the trial branch the step then became a stage of the partition's flow,
+between the route ECO and fill, and the whole flow from synthesis at eight
+threads gave the same figures: the check passes all five banks at both
+corners on the final database, and the final stage report reads setup
++0.054 ns and hold +0.053 ns with no router violation. Neither the top nor
+a sign-off run has been made on that partition.
 
 The top's flow also ran on run E's partition views, in the same work tree,
 and routed clean: its final stage report read 63,301 cells, setup +0.012 ns
@@ -163,8 +168,7 @@ Open
 ----
 
 ``sram_advance`` stays open in ``signoff/pending``, since no signed-off
-layout has it yet. The trials close it on one database with three
-changes: hold the tree and its registers in place after the tree step
+layout has it yet. The trial flow closes it with three changes: hold the tree and its registers in place after the tree step
 (run D), aim the taps for the growth in routing (run E), and run the tap
 step in rounds on the routed database after the route ECO. The trials' scripts stand on the branch ``trial/bank-clock-hold``. Each
 change moves the partition's layout, so the partition's views, the top's

@@ -103,9 +103,9 @@ Open:
   registers by up to 0.47 ns against a window of 0.35 ns. A trial layout
   that holds the tree and its registers in place, aims the taps for the
   growth in routing and then moves taps and one register on the routed
-  database put all five banks in both windows, with the same slack. Its
-  last step ran outside the flow on one database, and the layout is not
-  signed off (`runs/sram-clock-advance.rst`). The banks' input hold is met at
+  database put all five banks in both windows, with the same slack. It
+  stands on a trial branch of the flow, and its layout is not signed off
+  (`runs/sram-clock-advance.rst`). The banks' input hold is met at
   sign-off.
 - Two control mutants survive at the top: the position queue's
   `pin_update` stuck at 1 and the centroid's `held_valid` never reset.
