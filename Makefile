@@ -57,7 +57,7 @@ CHANNEL_ROUTED := 1
 
 # Layout scripts: each level's own, and those that both share
 FLOW_SCRIPTS := $(sort $(wildcard $(ROOT)/flow/scripts/*.tcl))
-SHARED_SCRIPTS := $(filter-out %/abstract.tcl %/export_def.tcl %/stage_report.tcl %/final_report.tcl,\
+SHARED_SCRIPTS := $(filter-out %/abstract.tcl %/export_def.tcl %/stage_report.tcl %/final_report.tcl %/tap_eco.tcl,\
     $(filter-out $(ROOT)/flow/scripts/channel_% $(ROOT)/flow/scripts/top_%,$(FLOW_SCRIPTS)))
 CHANNEL_SCRIPTS := $(filter $(ROOT)/flow/scripts/channel_%,$(FLOW_SCRIPTS)) $(SHARED_SCRIPTS)
 TOP_SCRIPTS := $(filter $(ROOT)/flow/scripts/top_%,$(FLOW_SCRIPTS)) $(SHARED_SCRIPTS)
@@ -196,9 +196,23 @@ $(STAMPS)/eco-channel.sum: $(CHANNEL_RESULTS)/5_2_route.odb tools/route_eco.tcl 
         constraints/iex_channel.sdc $(LIB)/dont_use.txt $(ECO_SETTINGS) FORCE
 	$(content_stamp)
 
-$(CHANNEL_ECO)/5_2_route.odb: $(STAMPS)/eco-channel.sum
+$(CHANNEL_ECO)/5_2_1_timing.odb: $(STAMPS)/eco-channel.sum
 	$(call route_eco,$(CHANNEL_RESULTS)/5_2_route.odb,$(ROOT)/constraints/iex_channel.sdc,\
 	    $(CHANNEL_LIBS_slow),$(CHANNEL_LIBS_fast),$@,$(CHANNEL_ECO)/5_1_grt.sdc,$(CHANNEL_DIR)/eco.log)
+
+# Bank clock taps on the routed partition
+# The taps are set on estimated wires, and routing moves banks and
+# registers by up to 0.2 ns, so the taps are trimmed on extracted wires
+# after the timing ECO. The window is the specification's.
+SRAM_ADVANCE_WINDOW := 0.85 1.2 0.37
+
+$(STAMPS)/tap-eco-channel.sum: $(CHANNEL_ECO)/5_2_1_timing.odb flow/scripts/tap_eco.tcl tools/tools.mk \
+        constraints/iex_channel.sdc FORCE
+	$(content_stamp)
+
+$(CHANNEL_ECO)/5_2_route.odb: $(STAMPS)/tap-eco-channel.sum
+	$(call tap_eco,$(CHANNEL_ECO)/5_2_1_timing.odb,$(ROOT)/constraints/iex_channel.sdc,\
+	    $(CHANNEL_LIBS_slow),$(CHANNEL_LIBS_fast),$@,$(CHANNEL_DIR)/tap_eco.log,$(SRAM_ADVANCE_WINDOW))
 
 # Fill, final report and GDS, and the names that sign-off reads
 final-channel: $(CHANNEL_DIR)/final.def $(CHANNEL_DIR)/final.gds

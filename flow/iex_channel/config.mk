@@ -76,12 +76,21 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Every bank is clocked ahead of the registers that talk to it, which meets
 # its input hold by skew and gives the read path the time back. The window
 # is 0.85 to 1.2 ns at the slow corner and at least 0.37 ns at the fast one.
-# The taps keep a little inside both.
+# The taps are set on estimated wires. Once routed, the registers that talk
+# to a bank came 0.13 to 0.2 ns later on their leaves and the taps, routed
+# on the upper metals, 0.04 to 0.14 ns earlier, which added 0.2 to 0.3 ns to
+# the advance at the slow corner and 0.1 ns at the fast one. The taps aim
+# that much lower.
 export IEX_TAP_CLOCK = clk
-export IEX_MACRO_ADVANCE = RM_IHPSG13_* 0.9 1.17 0.39
+export IEX_MACRO_ADVANCE = RM_IHPSG13_* 0.65 0.9 0.3
 # Chains of two and more buffers, spread across the banks, were moved far
 # by legalization and came out slower than the tree wherever they started.
 export IEX_TAP_STAGES = 1
+# Banks 0 and 1 lie up to 1.6 mm from the clock port, and a one-buffer tap
+# on the first tree net reached them 0.2 ns too late, so a far bank pin gets
+# a buf_8 for every 800 um from the port.
+export IEX_TAP_REACH = RM_IHPSG13_* 800
+export IEX_HOLD_CLOCK_TREE = 1
 export PRE_CTS_TCL = $(IEX_ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(IEX_ROOT)/flow/scripts/post_cts.tcl
 # The banks meet input hold by their clock advance, so the margin that their

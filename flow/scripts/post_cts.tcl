@@ -33,6 +33,46 @@ proc ::iex_place_taps {} {
 source $macro_clocks
 ::iex_place_taps
 
+# Clock tree held through repair
+# Repair resizes clock gates, moves registers between leaves for useful
+# skew and places cells again, tree buffers among them. In the partition
+# that spread the registers of one bank by 0.4 ns, against a window of
+# 0.35 ns for the bank's clock advance. Where the level asks for it, the
+# tree's cells and nets are held from here on, and its cells and the
+# registers stay where they stood when the tree was built.
+proc ::iex_hold_clock_tree {hold} {
+    if {![info exists ::env(IEX_HOLD_CLOCK_TREE)] || !$::env(IEX_HOLD_CLOCK_TREE)} {
+        return
+    }
+    set block [ord::get_db_block]
+    set count 0
+    foreach name [dict keys $::iex_tree_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        $net setDoNotTouch $hold
+        incr count
+        if {!$hold} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            [$driver getInst] setDoNotTouch 1
+        }
+
+        # macro_clocks.tcl moves its taps again after repair
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getPlacementStatus] eq "PLACED" && ![string match clock_tap* [$inst getName]]} {
+                $inst setPlacementStatus FIRM
+            }
+        }
+    }
+    puts "post_cts: [expr {$hold ? {held} : {released}}] $count clock nets"
+}
+::iex_hold_clock_tree 1
+
 # Port budgets follow the built tree
 # The constraints measure port budgets from the mean clock arrival, which
 # exists only once the tree is built, so they are read again here before the
@@ -45,8 +85,10 @@ detailed_placement
 
 # Repair resizes clock gates, which moves registers behind them by up to
 # 0.2 ns, so the macro taps are set again and hold repaired once more.
+::iex_hold_clock_tree 0
 source $macro_clocks
 ::iex_place_taps
+::iex_hold_clock_tree 1
 read_sdc $::env(IEX_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper -hold
