@@ -135,6 +135,15 @@ define route_eco
 	@grep -h "^worst slack\|^tns" $(7)
 endef
 
+# tap_eco: ODB, SDC, SLOW_LIBS, FAST_LIBS, ODB_OUT, LOG, WINDOW
+define tap_eco
+	@mkdir -p $(dir $(5))
+	@echo "tap ECO: $(notdir $(1))"
+	@IEX_ODB=$(1) IEX_SDC_FILE=$(2) IEX_LIBS_SLOW="$(3)" IEX_LIBS_FAST="$(4)" IEX_ODB_OUT=$(5) \
+	IEX_TAP_WINDOW="$(7)" IEX_TAP_CLOCK=clk PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYPNR) -threads $(TOOL_THREADS) -exit $(ROOT)/flow/scripts/tap_eco.tcl > $(6) 2>&1 || { tail -20 $(6); exit 1; }
+	@grep -h "^tap_eco: round\|moved" $(6) | tail -12
+endef
 
 # level_parasitics: ODB, PARASITICS (estimated or extracted), SPEF, NETLIST
 define level_parasitics
