@@ -466,9 +466,10 @@ runs/filbert_iex_congestion.png: $(TOP_RESULTS)/5_2_route.odb scripts/congestion
 	    --die $(wordlist 3,4,$(shell grep '^export DIE_AREA' flow/filbert_iex/config.mk | cut -d= -f2))
 
 # Continuous integration: both levels from a clean build to GDS, their
-# checks, early sign-off and equivalence of the final netlists, each step timed
+# checks and early sign-off, each step timed. The equivalence of the final
+# netlists runs after this, on its own (see the test target).
 CI_STEPS := lib final-channel abstract-channel check-sram-advance-cases final-top check-cells check-floorplan \
-    check-targets check-targets-cases scan-shift scan-shift-cases xcheck xcheck-cases early equiv
+    check-targets check-targets-cases scan-shift scan-shift-cases xcheck xcheck-cases early
 
 ci-flow:
 	rm -rf $(OUT)/lib $(OUT)/stamps $(OUT)/cases $(CHANNEL_DIR) $(TOP_DIR)

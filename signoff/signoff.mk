@@ -25,10 +25,14 @@ bench-signoff-channel:
 # The summary line is reached only when every step passed, since make stops
 # at the first failure. The two function runs (each compiles the bench, about
 # 17 minutes) and the flow run side by side: the flow's tools keep their
-# pinned thread count, so their results do not depend on the load.
+# pinned thread count, so their results do not depend on the load. The
+# equivalence proof's search does depend on the load: on three threads the
+# partition's lane filter stayed undecided after 20 minutes, where eight
+# threads decide it in about two. It runs after the others, alone.
 test: cases-check
 	$(MAKE) --no-print-directory -j 3 bench-signoff-top bench-signoff-channel ci-flow
 	$(MAKE) --no-print-directory check-cells-cases check-floorplan-cases formal-mutants formal-mutants-cases
+	$(MAKE) --no-print-directory equiv
 	@echo "make test: every step passed"
 
 # Whole sign-off

@@ -151,8 +151,9 @@ failing on their bad inputs, runs the mutant proofs and their failing
 controls, and takes both levels from a clean build to
 GDS through the route ECO (`make ci-flow`, side by side with the two
 function runs), with the SRAM advance, target,
-scan shift and reset checks and their bad inputs, early sign-off, and
-equivalence of both final netlists with the RTL. A miss listed in
+scan shift and reset checks and their bad inputs, and early sign-off.
+Last, on its own since its search slows down under load, it proves both
+final netlists equivalent to the RTL (`make equiv`). A miss listed in
 `signoff/pending` is reported there and does not stop it.
 
 `make signoff` rebuilds every level from a clean build to GDS, runs the
