@@ -69,7 +69,7 @@ fi
     echo "constants: {scan_en: 0, test_mode: 0}"
     echo "hints: ['in/stages']"
     echo "threads: ${EQUIV_THREADS:-8}"
-    echo "budget_wall_s: 1200"
+    echo "budget_wall_s: 2400"
     echo "report_json: report.json"
     echo "log_file: eqcheck.log"
 } > job.yaml
@@ -77,4 +77,8 @@ fi
 status=0
 eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
 grep -h "Verdict" eqcheck.out || tail -20 eqcheck.out
+if [ "$status" -ne 0 ]; then
+    echo "equivalence: $top: exit $status (2 is no answer within the budget), wall and threads:"
+    grep -o '"resources":{[^}]*}' report.json || echo "equivalence: no report written"
+fi
 exit $status
