@@ -96,14 +96,35 @@ export IEX_TAP_CLOCK = clk
 IEX_PARTITION_ADVANCE = iex_channel 1.76 2.16 0.65
 export IEX_MACRO_ADVANCE = RM_IHPSG13_* 0.9 1.17 0.39 $(IEX_PARTITION_ADVANCE)
 export IEX_TAP_STAGES = 1
-# A partition's pin, up to 2.3 mm from the port, takes a buf_8 every 400 um
-# from the port, so that its registers are not clocked behind the top's.
-# The memories keep their one-buffer taps: a chain from the port clocked a
-# FIFO bank 2.4 ns ahead of its registers.
-export IEX_TAP_REACH = iex_channel 400
+# A partition's pin, up to 2.7 mm from the port, takes a buf_8 for every
+# 1000 um from the port, so that its registers are not clocked behind the
+# top's. The clock port lies in the 15 um gap between the two lower
+# partitions, which has no rows, so the chain's buffers on that stretch are
+# legalized together at the spine's lower edge, where each drives only its
+# neighbour. At one buffer every 400 um the chain to u_channel0 had seven
+# stages, three of them side by side there and two more at its far end,
+# and reached the pin at 1.37 ns against 2.0 ns at the top's registers,
+# which left the partition's outputs to the fiducial scheduler 0.09 ns
+# short. The memories keep their one-buffer taps: a chain from the port
+# clocked a FIFO bank 2.4 ns ahead of its registers.
+export IEX_TAP_REACH = iex_channel 1000
 export PRE_CTS_TCL = $(IEX_ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(IEX_ROOT)/flow/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# Hold buffers are held under 2% of the top's cell area. The partition,
+# whose tree is now held through its repair, asks about 0.04 ns more hold
+# at its inputs at the fast corner than before, and six in ten of the top's
+# hold chains end at a partition input. The repairs after the tree and
+# after global routing kept 0.1 ns of hold in hand, and then 0.05 ns: the
+# top took 2,607 and 2,408 hold buffers, 2.35% and 2.14% of its cell area.
+# They now repair hold to no margin, and the route ECO mends hold again on
+# extracted wires at both corners (ECO_HOLD_MARGIN_TOP).
+export HOLD_SLACK_MARGIN = 0
+# The top's worst paths read 0.4 to 0.6 ns worse once routed and extracted
+# than after the repair at global routing: +0.049 to -0.370 ns with taps
+# every 400 um, +0.023 to -0.553 ns with taps every 1000 um. The repairs
+# after the tree and after global routing therefore aim 0.3 ns above
+# setup, and the routed top then read +0.010 ns before the route ECO.
+export SETUP_SLACK_MARGIN = 0.3
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(IEX_ROOT)/flow/scripts/top_global_route.tcl
