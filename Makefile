@@ -468,7 +468,7 @@ runs/filbert_iex_congestion.png: $(TOP_RESULTS)/5_2_route.odb scripts/congestion
 # Continuous integration: both levels from a clean build to GDS, their
 # checks and early sign-off, each step timed. The equivalence of the final
 # netlists runs after this, on its own (see the test target).
-CI_STEPS := lib final-channel abstract-channel check-sram-advance-cases final-top check-cells check-floorplan \
+CI_STEPS := lib final-channel abstract-channel check-sram-advance check-sram-advance-cases final-top check-cells check-floorplan \
     check-targets check-targets-cases scan-shift scan-shift-cases xcheck xcheck-cases early
 
 ci-flow:
