@@ -69,7 +69,7 @@ fi
     echo "constants: {scan_en: 0, test_mode: 0}"
     echo "hints: ['in/stages']"
     echo "threads: ${EQUIV_THREADS:-8}"
-    echo "budget_wall_s: 2400"
+    echo "budget_wall_s: 1800"
     echo "report_json: report.json"
     echo "log_file: eqcheck.log"
 } > job.yaml
