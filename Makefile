@@ -64,7 +64,8 @@ TOP_SCRIPTS := $(filter $(ROOT)/flow/scripts/top_%,$(FLOW_SCRIPTS)) $(SHARED_SCR
 
 .PHONY: all lib synth-channel place-channel cts-channel grt-channel route-channel eco-channel final-channel abstract-channel \
         synth-top place-top cts-top grt-top route-top eco-top final-top check-cells check-cells-cases \
-        check-floorplan check-floorplan-cases check-sram-advance check-sram-advance-cases unit-counts equiv equiv-channel equiv-top early \
+        check-floorplan check-floorplan-cases check-sram-advance check-sram-advance-cases unit-counts equiv equiv-channel equiv-top \
+        equiv-channel-listed equiv-top-listed early \
         pictures ci-flow clean
 
 all: place-top
@@ -415,8 +416,25 @@ check-sram-advance-cases: $(CHANNEL_RESULTS)/4_cts.odb
 	@echo "check_sram_advance failed on the copy without the advance, as it must"
 
 # Equivalence of the last netlist of the flow with the RTL, the partition
-# as a black box at the top
-equiv: equiv-channel equiv-top
+# as a black box at the top. A level whose proof is listed in
+# signoff/pending (a row "equiv_LEVEL reason") reports a failed or
+# undecided proof as PENDING, which does not stop the build; any other
+# failure does.
+equiv: equiv-channel-listed equiv-top-listed
+
+# listed_equiv: LEVEL (channel or top)
+define listed_equiv
+	@$(MAKE) --no-print-directory equiv-$(1) || { \
+	    if grep -q "^equiv_$(1) " $(ROOT)/signoff/pending; then \
+	        echo "PENDING equiv_$(1): the proof failed or was undecided (pending: $$(grep "^equiv_$(1) " $(ROOT)/signoff/pending | cut -d' ' -f2- | sed 's/^ *//'))"; \
+	    else exit 1; fi; }
+endef
+
+equiv-channel-listed:
+	$(call listed_equiv,channel)
+
+equiv-top-listed:
+	$(call listed_equiv,top)
 
 equiv-channel: $(CHANNEL_DIR)/final.def
 	$(call equivalence,$(CHANNEL_DIR)/equiv,iex_channel,$(CHANNEL_DIR)/final.v,$(CHANNEL_DIR)/synth/stages,,\

@@ -152,8 +152,10 @@ controls, and takes both levels from a clean build to
 GDS through the route ECO (`make ci-flow`, side by side with the two
 function runs), with the SRAM advance, target,
 scan shift and reset checks and their bad inputs, and early sign-off.
-Last, on its own since its search slows down under load, it proves both
-final netlists equivalent to the RTL (`make equiv`). A miss listed in
+Last, on its own since its search slows down under load, it runs the
+equivalence proofs of both final netlists against the RTL (`make equiv`):
+the partition's is proven, and the top's stays undecided within its budget
+and is listed in `signoff/pending` (see Open). A miss listed in
 `signoff/pending` is reported there and does not stop it.
 
 `make signoff` rebuilds every level from a clean build to GDS, runs the
