@@ -111,20 +111,19 @@ Plan review
      - medium
      - Advance of 0.85 to 1.2 ns at slow and at least 0.37 ns at fast,
        measured by a project script that fails outside the window.
-     - clock-advance script at both corners (``make check-sram-advance``) and
-       the hold-buffer share (``make check-targets``). On the routed
-       partition of commit 4b0b453 the advance is 0.56 to 1.25 ns at the
-       slow corner (bank 2 inside the window, the others outside), since
-       the registers that talk to one bank are clocked up to 0.47 ns apart
-       and the window is 0.35 ns wide. Open, listed in signoff/pending.
-       The timing repair after the tree places the design again and moves
-       tree buffers and registers apart. A trial layout that holds them in
-       place, aims the taps for routing and moves taps and one register on
-       the routed partition put all five banks in both windows; it stands
-       on a trial branch of the flow and is not signed off yet
-       (runs/sram-clock-advance.rst). Hold buffers
-       are 0.39% of the partition's cell area and 1.54% of the top's
-       (flow of commit d4bf35b, runs/top-hold-antenna.rst)
+     - clock-advance script at both corners (``make check-sram-advance``,
+       in continuous integration with its failing case) and the hold-buffer
+       share (``make check-targets``). The timing repair after the tree
+       placed the design again and spread the registers that talk to one
+       bank by up to 0.47 ns against a window of 0.35 ns. The flow now
+       holds the tree and its registers in place through that repair, aims
+       the taps for routing and trims them on the routed partition
+       (runs/sram-clock-advance.rst). On the partition signed off at commit
+       bc285e5 all five banks are inside 0.85 to 1.2 ns at the slow corner
+       (0.878 to 1.199 ns) and above 0.37 ns at the fast one (from
+       0.378 ns); sign-off's hold slack is +0.055 ns. Hold buffers are
+       0.28% of the partition's cell area and 2.07% of the top's, against
+       2%: a listed miss (runs/top-partition-taps.rst)
    * - R12
      - A two-cycle sweep start costs a bubble every two lines.
      - medium

@@ -1,5 +1,58 @@
-Partition sign-off on its current layout
-========================================
+Partition sign-off
+==================
+
+Layout with the SRAM clock advance (commit bc285e5)
+----------------------------------------------------
+
+The partition was rebuilt from synthesis to GDS with the flow of commit
+cd0e7a0 (clock tree held in place through the repair after it, bank taps
+aimed for the growth in routing, and the tap step after the route ECO;
+``runs/sram-clock-advance.rst``), by ``make final-channel
+abstract-channel`` at eight threads. Its final stage report read 47,822
+cells, setup +0.054 ns and hold +0.053 ns on nominal wires, with no router
+violation (``final.def`` sha256 8f234f14..., ``final.gds`` 50312f6a...).
+``make check-sram-advance`` passed all five banks at both corners::
+
+   slow   u_line_buffer.u_bank0.u_macro/A_CLK                114     0.775     0.878     1.041      pass
+   slow   u_line_buffer.u_bank1.u_macro/A_CLK                114     0.754     0.899     1.158      pass
+   slow   u_line_buffer.u_bank2.u_macro/A_CLK                114     0.650     1.003     1.166      pass
+   slow   u_line_buffer.u_bank3.u_macro/A_CLK                114     0.719     0.885     1.080      pass
+   slow   u_line_buffer.u_bank4.u_macro/A_CLK                114     0.633     1.018     1.199      pass
+   check_sram_advance: 5 SRAM clock pins within 0.85 to 1.2 ns at the slow corner
+   fast   u_line_buffer.u_bank3.u_macro/A_CLK                114     0.303     0.378     0.508      pass
+   check_sram_advance: 5 SRAM clock pins within 0.37 to inf ns at the fast corner
+
+``signoff run signoff/iex_channel.toml -j 10 --record`` then ran whole on
+it at commit bc285e5 and took 100 minutes (the top's flow ran beside it
+for part of that time)::
+
+   PASS  placement    3 of 3 items passed, 2462 s
+   PASS  equiv        6 of 6 items passed, 2483 s
+   PASS  lvs          10 of 10 items passed, 2865 s
+   PASS  electrical   19 of 19 items passed, 3386 s
+   PASS  slack        42 of 42 items passed, 3388 s
+   PASS  routing      6 of 6 items passed, 4031 s
+   PASS  bench        15 of 15 items passed, 4186 s
+   PASS  coverage     3 of 3 items passed, 4196 s
+   PASS  power        4 of 4 items passed, 4753 s
+   PASS  drc          3 of 3 items passed, 4813 s
+         note: density was not checked
+   PASS  mutants      2 of 2 items passed, 4818 s
+   PASS  ir           2 of 2 items passed, 4884 s
+   PASS  gatesim      22 of 22 items passed, 5996 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS iex_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures of that run (``runs/signoff.csv``): setup +0.121 ns and hold
++0.055 ns (both at their worst corner, slow and fast), coverage 99.42% of
+lines and 98.23% of branches, mutants 100% and 100% in control logic,
+power 48.07 mW on the workload run, IR drop 0.074% (0.88 mV) fed over all
+the TopMetal1 pin shapes. The bench is that of commit c9df74d, unchanged
+since.
+
+Earlier layout (flow of commit 4b0b453)
+---------------------------------------
+
 
 The partition was rebuilt from synthesis to GDS with the tap buffers
 legalized alone and the repair at high effort (commit 4b0b453; the flow's
@@ -32,7 +85,7 @@ the position queue's target search, both without an effect at the ports
 that the specification fixes), and 20 of 20 in control logic.
 
 Whole run on the bench of commit 89b5ffc
-----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bench changed after that run (the power-up release and the checks for
 the last two survivors), so the same layout (``final.def`` sha256
@@ -63,7 +116,7 @@ activity; the top's signing run, made before this one, counts each
 partition at 43.62 mW.
 
 Bench groups on the bench of commit c9df74d
--------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bench changed once more at commit c9df74d: the port levels in a core
 reset are checked from the edge after the first one that applies the reset,
@@ -86,8 +139,8 @@ Coverage is 99.42% of lines and 98.23% of branches and mutants 100% and
 groups were not run again at this commit; its last whole run is the one at
 commit 89b5ffc.
 
-SRAM clock advance
-------------------
+SRAM clock advance on that layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The project's advance check still fails on this layout at the slow corner
 (bank 0 0.555 to 1.029 ns, bank 1 0.699 to 1.078, bank 3 0.932 to 1.248,
@@ -111,7 +164,7 @@ and was not kept. What the trials showed:
   talk to a bank must lie within about 0.16 ns of each other, not the
   whole 0.35 ns of the slow window.
 
-The item stays open (``sram_advance`` in ``signoff/pending``);
+The item stayed open then (``sram_advance`` in ``signoff/pending``);
 ``runs/sram-clock-advance.rst`` finds the cause in the repair after the
 tree and records trial fixes. The banks'
 input hold is met by the advance that is there: sign-off's hold slack is

@@ -39,3 +39,12 @@ advance-trial-b,iex_channel,RTL a951a4d,6_final,0.057,0.00,0.071,,0,644673,sram-
 advance-trial-c,iex_channel,RTL a951a4d,6_final,0.024,0.00,0.091,,0,644415,sram-clock-advance.rst
 advance-trial-d,iex_channel,RTL a951a4d,6_final,0.056,0.00,0.051,,0,637537,sram-clock-advance.rst
 advance-trial-e,iex_channel,RTL a951a4d,6_final,0.054,0.00,0.053,,0,646258,sram-clock-advance.rst
+advance-on-main,iex_channel,RTL a951a4d,6_final,0.054,0.00,0.053,,0,646226,partition-signoff.rst
+signing-partition-advance,iex_channel,RTL a951a4d,sign-off,0.121,,0.055,,0,646230,partition-signoff.rst
+taps-400,filbert_iex,RTL a951a4d,route ECO,-0.087,-0.83,0.002,,0,,top-partition-taps.rst
+taps-1000,filbert_iex,RTL a951a4d,route ECO,-0.553,-27.97,0.013,,0,,top-partition-taps.rst
+taps-400-aim-0.3,filbert_iex,RTL a951a4d,route ECO,-0.202,-2.07,0.011,,,,top-partition-taps.rst
+taps-1000-aim-0.3,filbert_iex,RTL a951a4d,6_final,0.136,0.00,0.009,,0,903502,top-partition-taps.rst
+hold-margin-0.05,filbert_iex,RTL a951a4d,6_final,0.154,0.00,0.007,,0,899538,top-partition-taps.rst
+hold-margin-0,filbert_iex,RTL a951a4d,6_final,0.172,0.00,0.003,,0,888934,top-partition-taps.rst
+keep-cones,filbert_iex,RTL a951a4d,6_final,0.217,0.00,0.010,,0,904986,top-partition-taps.rst

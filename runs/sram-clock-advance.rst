@@ -1,15 +1,15 @@
-SRAM clock advance: why the banks' registers spread, and trial fixes
-===================================================================
+SRAM clock advance: why the banks' registers spread, and the fix
+================================================================
 
 The partition's five line buffer banks must be clocked 0.85 to 1.2 ns ahead
 of every register that talks to them at the slow corner, and at least
-0.37 ns ahead at the fast corner. The signed-off partition (flow of commit
-4b0b453) meets that at the slow corner on bank 2 alone. These trials looked
-for the cause and tried fixes on the same RTL and floorplan, in a work tree
-of commit 6e40870. None of them is in the flow on main, and the signed-off
-layout is unchanged. The advance figures below all come from the project's
-own check (``scripts/check_sram_advance.tcl``, one corner a session, on
-extracted wires of the final database).
+0.37 ns ahead at the fast corner. The partition of the flow of commit
+4b0b453 met that at the slow corner on bank 2 alone. The trials below
+looked for the cause and tried fixes on the same RTL and floorplan, in a
+work tree of commit 6e40870; the last section says what went into the
+flow on main. The advance figures all come from the project's own check
+(``scripts/check_sram_advance.tcl``, one corner a session, on extracted
+wires of the final database).
 
 Cause
 -----
@@ -156,20 +156,31 @@ On the trial branch the step then became a stage of the partition's flow,
 between the route ECO and fill, and the whole flow from synthesis at eight
 threads gave the same figures: the check passes all five banks at both
 corners on the final database, and the final stage report reads setup
-+0.054 ns and hold +0.053 ns with no router violation. Neither the top nor
-a sign-off run has been made on that partition.
++0.054 ns and hold +0.053 ns with no router violation.
 
 The top's flow also ran on run E's partition views, in the same work tree,
 and routed clean: its final stage report read 63,301 cells, setup +0.012 ns
 and hold 0.000 ns, against 62,636 cells, +0.074 ns and +0.012 ns on the
-signed-off partition. No sign-off run was made on it.
+partition of commit 4b0b453. No sign-off run was made on it.
 
-Open
-----
+On main
+-------
 
-``sram_advance`` stays open in ``signoff/pending``, since no signed-off
-layout has it yet. The trial flow closes it with three changes: hold the tree and its registers in place after the tree step
-(run D), aim the taps for the growth in routing (run E), and run the tap
-step in rounds on the routed database after the route ECO. The trials' scripts stand on the branch ``trial/bank-clock-hold``. Each
-change moves the partition's layout, so the partition's views, the top's
-layout and both whole sign-off runs follow from it.
+The three changes went into the flow on main (commits 67715ff and cd0e7a0): the tree
+and its registers are held in place after the tree step, the taps aim
+below the window for the growth in routing, and the tap step runs in
+rounds after the route ECO. ``make final-channel abstract-channel`` from
+synthesis at eight threads gave the same figures as the trial's last run
+(47,822 cells, setup +0.054 ns and hold +0.053 ns in the final stage
+report, no router violation), ``make check-sram-advance`` passed all five
+banks at both corners, and ``signoff run signoff/iex_channel.toml`` signed
+the partition off at commit bc285e5 (``runs/partition-signoff.rst``). The
+``sram_advance`` row left ``signoff/pending``, and continuous integration
+now runs the check on the routed partition as well as its failing case.
+
+Holding the tree has a cost at the top. The partition's port registers no
+longer move between leaves in its repair, so its outputs to the fiducial
+scheduler come 0.09 to 0.14 ns later at the slow corner and its inputs ask
+about 0.04 ns more hold at the fast corner. The top needed a new flow for
+that (``runs/top-partition-taps.rst``), and its hold buffers came to 2.07%
+of its cell area against 2%.
