@@ -1,6 +1,55 @@
 Top level: whole sign-off runs
 ==============================
 
+Signing run on the partition with the SRAM clock advance
+--------------------------------------------------------
+
+The partition was rebuilt with its tree held through repair and signed
+off whole at commit bc285e5 (``runs/partition-signoff.rst``). The top was
+then rebuilt on its views with the flow of commit 428e825 (taps every
+1000 um, repairs aiming 0.3 ns above setup with no hold margin, cones
+rebuilt from their own leaves; ``runs/top-partition-taps.rst``) by ``make
+final-top`` at eight threads: 62,591 cells, setup +0.217 ns and hold
++0.010 ns in the final stage report, no router violation, no antenna
+violation in OpenROAD's checker (``final.def`` sha256 df9f46c3...).
+``signoff run signoff/filbert_iex.toml -j 12 --record`` ran whole on it in
+the same build folder, from the working tree of commit 7e49e75 with the
+repair settings of 428e825 (only their comment differs), and took 101
+minutes::
+
+   PASS  crossings    7 of 7 items passed, 312 s
+   PASS  equiv        6 of 6 items passed, 2086 s
+   PASS  electrical   19 of 19 items passed, 2234 s
+   PASS  slack        45 of 45 items passed, 2235 s
+   PASS  lvs          12 of 12 items passed, 3845 s
+   PASS  routing      6 of 6 items passed, 4023 s
+   PASS  bench        15 of 15 items passed, 4234 s
+   PASS  coverage     3 of 3 items passed, 4246 s
+   PASS  power        4 of 4 items passed, 4289 s
+         note: each iex_channel counts with the 48.07 mW of its own run
+   PASS  ir           2 of 2 items passed, 4499 s
+   PASS  mutants      2 of 2 items passed, 5268 s
+         note: survivor 91 (control): rtl/iex_position_queue.sv:80: u_channel0.u_position_queue.pin_update stuck at 1
+         note: survivor 106 (control): rtl/iex_fiducial_centroid.sv:60: u_channel3.u_fiducial_centroid.held_valid is never reset
+   PASS  gatesim      22 of 22 items passed, 5818 s
+   PASS  drc          3 of 3 items passed, 6057 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS filbert_iex: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Figures (``runs/signoff.csv``): setup +0.257 ns (slow corner) and hold
++0.027 ns (fast corner), power 222.87 mW on the workload run, IR drop
+0.213% (2.56 mV) at the top level alone, fed over all its TopMetal2 pins,
+coverage 98.92% of lines and 96.95% of branches, mutants 100% and 90% in
+control logic (the same two survivors, which ``make formal-mutants``
+proves unable to change the value that their one use reads). Sign-off's
+equivalence group passed, where the project's own check (``make equiv``)
+left the top undecided; that miss and the hold-buffer share (2.07% against
+2%) are listed in ``signoff/pending``.
+
+Earlier layout (flow of commit d4bf35b)
+---------------------------------------
+
 Three whole runs of ``signoff run signoff/filbert_iex.toml --record`` on
 the same layout, built by ``make final-top`` on the flow of commit d4bf35b
 (thread count 8), with the partition's whole run (SIGNOFF PASS, commit
@@ -10,7 +59,7 @@ bench of commit 89b5ffc, signed the top off; the third, on the bench of
 commit c9df74d, signed it off again.
 
 Signing run (commit c9df74d)
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bench's check of the port levels in a core reset now starts at the edge
 after the first one that applies the reset, since from a random start state
@@ -49,7 +98,7 @@ logic. The two control survivors are the same as before, and
 in ``runs/signoff.csv``.
 
 Earlier signing run (commit 89b5ffc)
-------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 SIGNOFF PASS in 89 minutes: 30 checks passed, and frozen, rebuilt, faults
 and record did not apply (the run wrote its figures to
@@ -97,7 +146,7 @@ then counted each partition at that figure and read 216.33 mW for the top
 (SIGNOFF PARTIAL, power alone, 32 minutes).
 
 First run (bench of commit 29357b7)
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 It took 84 minutes, most of it in DRC (5,021 s) and mutants (4,712 s).
 29 checks passed, gatesim failed, and frozen, rebuilt, faults and record
@@ -128,7 +177,7 @@ partition counted with the 43.62 mW of its own run), and a static IR drop of 0.1
 the top level, fed over its 68 VDD and 69 VSS pin shapes on TopMetal2.
 
 The gatesim miss
-----------------
+~~~~~~~~~~~~~~~~
 
 The crossing run (core clock at 60 ns, slower than ``ring_clk``) failed
 from every random start state, on the synthesized and on the final
@@ -152,7 +201,7 @@ survivors (the centroid's slot close and send order, and the ports'
 the ports (README, Open).
 
 After the bench fix
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 With the bench of commit 14b0134 (the power-up fix and the checks for the
 partition's last two survivors), ``--only gatesim,function`` at both

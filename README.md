@@ -11,13 +11,12 @@ times under the top level (`filbert_iex`).
 
 ![Partition layout, cells and banks](runs/iex_channel_layout.png)
 
-The picture is the signed-off partition (flow of commit 4b0b453): five
+The picture is the signed-off partition (flow of commit cd0e7a0): five
 banks in a column on the east side, the lanes and units tinted by unit.
-The top's layout picture in runs/ comes from the flow of commit d4bf35b;
-its placement density and the global route's congestion map come from
-commit fe6d374, whose placement and global route d4bf35b keeps (only the
-route ECO changed since). The congestion map of the route before the FIFO
-rows moved is kept beside it.
+The top's layout picture, its placement density and the global route's
+congestion map in runs/ come from the flow of commit 428e825. The
+congestion map of an earlier route, before the FIFO rows moved, is kept
+beside them.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review record is
@@ -30,37 +29,36 @@ commit caa0cf1. Two changes came after freeze, each with its reason: a copy
 of the bank select for each row (a951a4d, from a sign-off slack report) and
 assertions that wait for the first reset (a5fd26a, from the top's failing
 gatesim; the netlist is unchanged). The partition's layout comes from the
-flow of commit 4b0b453, the top's from the flow of commit d4bf35b
-(`runs/top-hold-antenna.rst`). The top's sign-off figures come from its
-whole run at commit c9df74d, and the partition's from its whole run at
-commit 89b5ffc, both on those layouts (`runs/top-signoff.rst`,
-`runs/partition-signoff.rst`, figures in `runs/signoff.csv`). Commits
-after c9df74d change checks and records only.
+flow of commit cd0e7a0, which holds its clock tree through repair for the
+SRAM clock advance (`runs/sram-clock-advance.rst`), and the top's from the
+flow of commit 428e825 (`runs/top-partition-taps.rst`). The partition's
+sign-off figures come from its whole run at commit bc285e5 and the top's
+from its whole run on the flow of commit 428e825, both on those layouts
+(`runs/partition-signoff.rst`, `runs/top-signoff.rst`, figures in
+`runs/signoff.csv`). Later commits change records, checks and the
+equivalence step only.
 
-The top is signed off at commit c9df74d: `signoff run
-signoff/filbert_iex.toml` ends in SIGNOFF PASS (30 checks passed). The
-partition was signed off by a whole run at commit 89b5ffc (SIGNOFF PASS,
-29 checks passed). Between the two only the bench changed (the check of
-the port levels in a core reset starts one edge later), and the
-partition's bench, gatesim, coverage and mutant groups passed again on it
-at c9df74d (`--only`, so SIGNOFF PARTIAL); its other groups were not run
-again. The project's own targets that sign-off does not measure are not
-all met: the die area and the SRAM clock advance stay open (see Open).
+Both levels are signed off: `signoff run signoff/iex_channel.toml` ends in
+SIGNOFF PASS (29 checks passed) and `signoff run signoff/filbert_iex.toml`
+in SIGNOFF PASS (30 checks passed). The project's own targets that
+sign-off does not measure are not all met: the die area and the top's
+hold-buffer share stay open, and the project's equivalence check leaves
+the top undecided (see Open).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 6.45 ns | partition at sign-off: setup +0.261 ns, hold +0.112 ns; top at sign-off: setup +0.102 ns, hold +0.073 ns | `runs/partition-signoff.rst`, `runs/top-signoff.rst` |
+| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 6.45 ns | partition at sign-off: setup +0.121 ns, hold +0.055 ns; top at sign-off: setup +0.257 ns, hold +0.027 ns | `runs/partition-signoff.rst`, `runs/top-signoff.rst` |
 | throughput, sustained workload | 2,000 records per 1,000 cycles | 2,000 | bench `+test=workload` |
 | end to end, last pixel of a line to its last record | 320 cycles | 271 | bench `+test=workload` |
 | fiducial loop | 160 cycles | 122 | bench `+test=fiducial` |
-| planned size | about 132,000 cells | synthesis 39,269 a partition; after layout 48,870 a partition and 62,636 at the top | partition sign-off `size`, `make final-top` |
+| planned size | about 132,000 cells | synthesis 39,269 a partition; after layout 47,822 a partition and 62,591 at the top | partition sign-off `size`, `make final-channel`, `make final-top` |
 | die | within 7.0 mm2, about 1.2:1, 62% start | 8.657 mm2, 3154.56 x 2744.28 um, 1.150:1, fixed at RTL freeze with scan flops counted (listed in `signoff/pending`) | `doc/plan.rst`, Outline at RTL freeze |
 | instances outside the approved list | none | none in the netlists, DEFs and GDS of both levels | `make check-cells` |
-| static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.051% VDD, 0.044% VSS, fed over all its TopMetal1 pins; top 0.147% (1.76 mV) at the top level alone, fed over all its TopMetal2 pins | `runs/partition-signoff.rst`, `runs/top-signoff.rst` |
-| power, workload run | none set | 216.33 mW, each partition at 46.43 mW | top sign-off `power` at c9df74d |
-| hold buffers | under 2% of cell area | partition 0.39%; top 1.54% (1,796 buffers) | `make check-targets`, `runs/top-hold-antenna.rst` |
+| static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.074% (0.88 mV), fed over all its TopMetal1 pins; top 0.213% (2.56 mV) at the top level alone, fed over all its TopMetal2 pins | `runs/partition-signoff.rst`, `runs/top-signoff.rst` |
+| power, workload run | none set | 222.87 mW, each partition at 48.07 mW | top sign-off `power` |
+| hold buffers | under 2% of cell area | partition 0.28%; top 2.07% (2,348 buffers), listed in `signoff/pending` | `make check-targets`, `runs/top-partition-taps.rst` |
 | DRC, LVS, antennas | clean | clean at sign-off at both levels (the top's DRC and LVS take the signed-off partition as a black box; density is not checked) | `runs/partition-signoff.rst`, `runs/top-signoff.rst` |
-| SRAM clock advance | 0.85 to 1.2 ns slow, 0.37 ns fast | 0.56 to 1.25 ns slow, bank 2 alone inside; 3 of 5 banks at fast (listed in `signoff/pending`) | `make check-sram-advance`, `runs/sram-clock-advance.rst` |
+| SRAM clock advance | 0.85 to 1.2 ns slow, 0.37 ns fast | all five banks: 0.878 to 1.199 ns slow, from 0.378 ns fast | `make check-sram-advance`, `runs/partition-signoff.rst` |
 | coverage | 90% of lines and branches | partition 99.42% lines, 98.23% branches; top 98.92% and 96.95% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 control | partition 100% (30 of 30), control 100%; top 100% (30 of 30), control 90% (18 of 20), the two survivors proven unable to reach a port | sign-off `mutants`, `make formal-mutants` |
 
@@ -72,10 +70,10 @@ flop of both levels, stitched by location, with a shift simulation through
 every chain; constraints for the func and shift modes at both levels; the
 approved cell list and its check; proofs that the top's two surviving
 mutants cannot change a port; floorplan, macro, pin, power-grid, clock,
-route ECO and antenna ECO scripts; the partition from synthesis to GDS,
-signed off by a whole `signoff` run; the top from synthesis to GDS with
-every target that the project checks met but the die area, signed off by
-a whole `signoff` run on the current bench; both levels' figures recorded in
+route ECO, tap and antenna ECO scripts; the SRAM clock advance on the
+routed partition at both corners; the partition from synthesis to GDS,
+signed off by a whole `signoff` run; the top from synthesis to GDS,
+signed off by a whole `signoff` run; both levels' figures recorded in
 `runs/signoff.csv`; the four-state reset check; flat timing and target
 checks.
 
@@ -87,26 +85,28 @@ Open:
   cap needs a smaller design, not a tighter floorplan. `LANES` stays at 2:
   one lane would come nearer 132,000 cells but cannot reach the throughput
   goal of 2,000 records per 1,000 cycles.
-- The partition's last whole run is at commit 89b5ffc; at c9df74d, whose
-  bench checks the port levels in a core reset one edge later, only its
-  bench-driven groups were run again.
+- The top's hold buffers are 2.07% of its cell area against 2%
+  (`targets_top_hold_buffers` in `signoff/pending`). Six in ten of its hold
+  chains end at a partition input: the partitions' port registers see the
+  clock about 1.2 ns after the top's, and the partition, with its tree
+  held through repair for the SRAM clock advance, asks about 0.04 ns more
+  hold at its inputs than before. Hold margins of 0.1, 0.05 and 0 ns in
+  the top's repairs gave 2.35%, 2.14% and 2.10%.
+- The project's equivalence check of the top's final netlist (`make
+  equiv`) leaves 164 compare points of the Kalman multiplier undecided
+  within its budget (`equiv_top` in `signoff/pending`; no answer, not a
+  difference). It proved the top of the flow of commit d4bf35b, whose
+  repairs aimed at zero margin, in 4 to 9 minutes; the repairs now aim
+  0.3 ns above setup. Sign-off's own equivalence group passed on the
+  current top. The partition's proof passes.
 - The partitions' port registers still see the clock about 1.2 ns after
   the top's registers, so the top's tree does not reach the partitions'
-  clock pins early by their insertion delay. The repair closes the paths
+  clock pins early by their insertion delay (the pins come at 0.88 to
+  1.07 ns in the tree step). The repair closes the paths
   between them, and a step that delayed the top's tree to meet them gave
   no setup and five times the hold buffers, so it was not kept.
 - The placer puts the Kalman filter at the west end of the spine, against
   the floorplan (finding R10).
-- The SRAM clock advance misses its window on the routed partition
-  (`sram_advance`). The repair after the tree places the design again and
-  moves tree buffers and registers apart, which spreads each bank's
-  registers by up to 0.47 ns against a window of 0.35 ns. A trial layout
-  that holds the tree and its registers in place, aims the taps for the
-  growth in routing and then moves taps and one register on the routed
-  database put all five banks in both windows, with the same slack. It
-  stands on a trial branch of the flow, and its layout is not signed off
-  (`runs/sram-clock-advance.rst`). The banks' input hold is met at
-  sign-off.
 - Two control mutants survive at the top: the position queue's
   `pin_update` stuck at 1 and the centroid's `held_valid` never reset.
   No test can catch them, since `make formal-mutants` proves that neither
@@ -122,13 +122,22 @@ Open:
   it reaches; the router's own antenna check counts a diode joined on a
   higher metal for the lower ones, so the top's antenna ECO reads
   OpenROAD's checker instead (tools/README.rst); the top's route ECO
-  repairs hold to -0.001 ns in its own reading, and sign-off read +0.073
+  repairs hold to -0.001 ns in its own reading, and sign-off read +0.027
   ns, with no path-by-path comparison of the two; the antenna ECO's
   scripts count among the scripts that every level's stages depend on, so
   an edit to them reruns both levels' stages, with identical results;
   the proof for the centroid's survivor models the mutant as a register
   that loads in a reset too, so the longer stretch of a mutant that keeps
-  its value through a reset is argued from the reset values, not proven.
+  its value through a reset is argued from the reset values, not proven;
+  bank 4 of the partition lands 1 ps inside the slow end of its advance
+  window; the partition taps at the top, one buffer every 1000 um, reach
+  the pins later at the fast corner than the longer chains did; each
+  setting of the top's flow in `runs/top-partition-taps.rst` was judged on
+  one run, and two of those runs (taps every 400 um with the 0.3 ns aim,
+  and room for long late nets) were made outside make, in a folder of
+  their own at the same thread count; the route ECO's margins sit in one
+  settings file for both levels, so a change to the top's reruns the
+  partition's ECO, with identical results.
 
 ## Building and testing
 
