@@ -137,7 +137,13 @@ Open:
   and room for long late nets) were made outside make, in a folder of
   their own at the same thread count; the route ECO's margins sit in one
   settings file for both levels, so a change to the top's reruns the
-  partition's ECO, with identical results.
+  partition's ECO, with identical results; the tap step
+  (`flow/scripts/tap_eco.tcl`) repeats three short blocks of other
+  scripts (the walk of the tree's nets of `macro_clocks.tcl`, the search
+  for a bank's registers of `check_sram_advance.tcl`, and the legalizing
+  with every other cell held of `post_cts.tcl`) instead of sharing them,
+  since sharing them changes the scripts that the signed-off partition
+  was built with.
 
 ## Building and testing
 
