@@ -74,8 +74,8 @@ route ECO, tap and antenna ECO scripts; the SRAM clock advance on the
 routed partition at both corners; the partition from synthesis to GDS,
 signed off by a whole `signoff` run; the top from synthesis to GDS,
 signed off by a whole `signoff` run; both levels' figures recorded in
-`runs/signoff.csv`; the four-state reset check; flat timing and target
-checks.
+`runs/signoff.csv`; the four-state reset check; the scan shift
+simulation, target and floorplan checks on the current layouts.
 
 Open:
 
@@ -99,6 +99,16 @@ Open:
   repairs aimed at zero margin, in 4 to 9 minutes; the repairs now aim
   0.3 ns above setup. Sign-off's own equivalence group passed on the
   current top. The partition's proof passes.
+- The project's flat timing (`make flat-timing`, part of `make signoff`,
+  not of `make test`) fails hold at the fast corner on the current top:
+  159 ends, worst -0.116 ns, all at the top's output ports (such as
+  `inten_tdata[189]`), where sign-off's hold passed (+0.027 ns). In its
+  report the output port's clock comes at 1.063 ns, the arrival at a
+  partition register (`u_channel2/gen_half[17].result[15]`), against
+  0.795 ns at the top's output register; the partitions' pins now come
+  later at the fast corner than with the earlier taps. Setup passes at
+  the slow corner in both modes (+0.054 ns flat). Run on commit 5588c6e's
+  build; not yet read further.
 - The partitions' port registers still see the clock about 1.2 ns after
   the top's registers, so the top's tree does not reach the partitions'
   clock pins early by their insertion delay (the pins come at 0.88 to
