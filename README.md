@@ -42,8 +42,9 @@ Both levels are signed off: `signoff run signoff/iex_channel.toml` ends in
 SIGNOFF PASS (29 checks passed) and `signoff run signoff/filbert_iex.toml`
 in SIGNOFF PASS (30 checks passed). The project's own targets that
 sign-off does not measure are not all met: the die area and the top's
-hold-buffer share stay open, and the project's equivalence check leaves
-the top undecided (see Open).
+hold-buffer share stay open, the project's equivalence check leaves the
+top undecided, and the project's flat timing misses hold at the top's
+output ports at the fast corner (see Open).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
