@@ -29,6 +29,8 @@ foreach inst [$block getInsts] {
             }
         }
         if {$leaf ne ""} {
+            [$clock getNet] setDoNotTouch 0
+            $leaf setDoNotTouch 0
             $clock disconnect
             $clock connect $leaf
             incr moved
