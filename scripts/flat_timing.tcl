@@ -39,6 +39,52 @@ if {[info exists ::env(IEX_PARASITICS_ODB)]} {
 
 set mode $::env(IEX_MODE)
 set corner $::env(IEX_CORNER)
+
+# Port budgets
+# The constraints take each clock's port budgets at the register nearest the
+# mean clock arrival. At the top's own timing the partitions are macros, so
+# that mean is over the top's registers; here every partition register would
+# count too, and the budgets would move by the partitions' insertion delay.
+# A session of the top alone, with the partition's timing view, first writes
+# the reference register of each clock (IEX_PORT_REFERENCE_FILE); the flat
+# session then takes the budgets at those same registers.
+if {[info exists ::env(IEX_PORT_REFERENCE_FILE)]} {
+    foreach lib [concat [readable IEX_LIBS] [readable IEX_PARTITION_VIEW]] {
+        read_liberty $lib
+    }
+    read_verilog [readable IEX_TOP_NETLIST]
+    link_design $::env(IEX_TOP)
+    if {[catch {read_spef [readable IEX_TOP_SPEF]} message]} {
+        fail "parasitics: $::env(IEX_TOP_SPEF) does not fit $::env(IEX_TOP): $message"
+    }
+    set ::env(IEX_MODE) $mode
+    set ::clock_tree_built $::env(IEX_TOP_TREE_BUILT)
+    read_sdc [readable IEX_SDC_FILE]
+    set references {}
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+        set budget [at_mean_arrival $clock]
+        set at [lsearch -exact $budget -reference_pin]
+        if {$at < 0} {
+            fail "port budgets: $clock has no reference register in $::env(IEX_TOP) alone"
+        }
+        set pin [get_full_name [lindex $budget [expr {$at + 1}]]]
+        lappend references $clock $pin
+        puts "flat_timing: $mode $corner $clock port budgets at $pin, as at the top alone"
+    }
+    set file [open $::env(IEX_PORT_REFERENCE_FILE) w]
+    puts $file $references
+    close $file
+    exit 0
+}
+set port_references {}
+if {[info exists ::env(IEX_PORT_REFERENCES)]} {
+    set file [open [readable IEX_PORT_REFERENCES]]
+    set port_references [read -nonewline $file]
+    close $file
+    if {[llength $port_references] == 0 || [llength $port_references] % 2} {
+        fail "port budgets: [file tail $::env(IEX_PORT_REFERENCES)] holds no clock and register pairs"
+    }
+}
 if {$mode ni {func shift}} {
     fail "inputs: IEX_MODE must be func or shift, not $mode"
 }
@@ -117,9 +163,37 @@ if {[dict size $missing]} {
 }
 
 # Constraints
+# With port references given, the constraints' budget helper is replaced,
+# once its file is sourced, by one that returns those registers.
+proc ::iex_port_budgets {command code result op} {
+    if {[file tail [lindex $command end]] ne "sdc.tcl" || [info commands ::iex_flat_mean_arrival] ne ""} {
+        return
+    }
+    rename ::at_mean_arrival ::iex_flat_mean_arrival
+    proc ::at_mean_arrival {clock} {
+        global port_references
+        if {![dict exists $port_references $clock]} {
+            fail "port budgets: no reference register given for $clock"
+        }
+        set pin [get_pins -quiet [dict get $port_references $clock]]
+        if {$pin eq ""} {
+            fail "port budgets: [dict get $port_references $clock] ($clock) is not in $::env(IEX_TOP)"
+        }
+        list -clock $clock -reference_pin $pin
+    }
+}
+if {[llength $port_references]} {
+    trace add execution source leave ::iex_port_budgets
+}
 set ::env(IEX_MODE) $mode
 set ::clock_tree_built $top_tree_built
 read_sdc [readable IEX_SDC_FILE]
+if {[llength $port_references]} {
+    trace remove execution source leave ::iex_port_budgets
+    if {[info commands ::iex_flat_mean_arrival] eq ""} {
+        fail "port budgets: the constraints never sourced the budget helper, so the references were not applied"
+    }
+}
 set_propagated_clock [all_clocks]
 
 # Clock sinks of the partitions: registers, memories and clock gates
@@ -236,6 +310,12 @@ puts "flat_timing: mode $mode, corner $corner, $check"
 puts [format "%-14s %-10s %s" level parasitics file]
 puts [format "%-14s %-10s %s" $::env(IEX_TOP) [expr {$top_estimated ? "estimated" : "extracted"}] $::env(IEX_TOP_SPEF)]
 puts [format "%-14s %-10s %s" partition extracted $partition_spef]
+dict for {clock pin} $port_references {
+    set flat_budget [::iex_flat_mean_arrival $clock]
+    set flat_pin [get_full_name [lindex $flat_budget [expr {[lsearch -exact $flat_budget -reference_pin] + 1}]]]
+    puts [format "ports: %s budgets at %s (%.3f ns), as at the top alone; the mean over both levels is at %s (%.3f ns)" \
+        $clock $pin [get_property [get_pins $pin] arrival_max_rise] $flat_pin [get_property [get_pins $flat_pin] arrival_max_rise]]
+}
 if {$top_tree_built} {
     puts "clocks: propagated through both levels"
 } else {

@@ -42,9 +42,8 @@ Both levels are signed off: `signoff run signoff/iex_channel.toml` ends in
 SIGNOFF PASS (29 checks passed) and `signoff run signoff/filbert_iex.toml`
 in SIGNOFF PASS (30 checks passed). The project's own targets that
 sign-off does not measure are not all met: the die area and the top's
-hold-buffer share stay open, the project's equivalence check leaves the
-top undecided, and the project's flat timing misses hold at the top's
-output ports at the fast corner (see Open).
+hold-buffer share stay open, and the project's equivalence check leaves
+the top undecided (see Open).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -76,7 +75,17 @@ routed partition at both corners; the partition from synthesis to GDS,
 signed off by a whole `signoff` run; the top from synthesis to GDS,
 signed off by a whole `signoff` run; both levels' figures recorded in
 `runs/signoff.csv`; the four-state reset check; the scan shift
-simulation, target and floorplan checks on the current layouts.
+simulation, target and floorplan checks on the current layouts; flat
+timing of the whole hierarchy, with each copy's parasitics, in both modes
+at both corners (`make flat-timing` on the current layouts: setup +0.054
+ns at the slow corner, hold +0.022 ns at the fast one, in both modes).
+Flat timing takes each clock's port budgets at the register that the top
+alone takes them at, found in a session of the top with the partition's
+timing view. Before, the constraints' budget helper took them at the
+register nearest the mean over both levels, a partition register 0.106 ns
+later at the fast corner (`u_channel2/gen_half[17].result[15]`), and 159
+of the top's output ports then missed hold by up to 0.116 ns, where the
+top's own sign-off passed at +0.027 ns.
 
 Open:
 
@@ -100,16 +109,6 @@ Open:
   repairs aimed at zero margin, in 4 to 9 minutes; the repairs now aim
   0.3 ns above setup. Sign-off's own equivalence group passed on the
   current top. The partition's proof passes.
-- The project's flat timing (`make flat-timing`, part of `make signoff`,
-  not of `make test`) fails hold at the fast corner on the current top:
-  159 ends, worst -0.116 ns, all at the top's output ports (such as
-  `inten_tdata[189]`), where sign-off's hold passed (+0.027 ns). In its
-  report the output port's clock comes at 1.063 ns, the arrival at a
-  partition register (`u_channel2/gen_half[17].result[15]`), against
-  0.795 ns at the top's output register; the partitions' pins now come
-  later at the fast corner than with the earlier taps. Setup passes at
-  the slow corner in both modes (+0.054 ns flat). Run on commit 5588c6e's
-  build; not yet read further.
 - The partitions' port registers still see the clock about 1.2 ns after
   the top's registers, so the top's tree does not reach the partitions'
   clock pins early by their insertion delay (the pins come at 0.88 to
@@ -124,7 +123,9 @@ Open:
   changes the value its one use reads (for `pin_update`, given the top's
   sender), and sign-off still counts them as survivors (18 of 20). The
   partition has no survivor left.
-- Weaknesses: small changes of the flow move slack by tenths of a ns at
+- Weaknesses: flat timing reads a lane path inside a partition copy at
+  +0.054 ns, 0.067 ns below the partition's own sign-off, and why was not
+  read (`runs/flat-timing.rst`); small changes of the flow move slack by tenths of a ns at
   both levels, and the tree builder's latency at the top by 0.8 ns; each
   level's IR drop is fed over all its top-layer pins, which shows little;
   `check_floorplan` and `check_targets` overlap; the route ECO's nominal
