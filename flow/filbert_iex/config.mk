@@ -128,6 +128,13 @@ export SETUP_SLACK_MARGIN = 0.3
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(IEX_ROOT)/flow/scripts/top_global_route.tcl
+# Hold buffers that the estimated clock wires asked for and the routed ones
+# do not are taken out after the global route's repair
+# (flow/scripts/top_hold_trim.tcl): where every path through one keeps
+# 0.1 ns of hold without it, and 0.3 ns of setup.
+export POST_GLOBAL_ROUTE_TCL = $(IEX_ROOT)/flow/scripts/top_hold_trim.tcl
+export IEX_HOLD_TRIM_MARGIN = 0.1
+export IEX_HOLD_TRIM_SETUP = 0.3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(IEX_ROOT)/flow/scripts/final_report.tcl
