@@ -86,6 +86,10 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# A recipe that fails takes its target with it, so that a stage report that
+# failed after its DEF was written is not taken as passed on the next call
+.DELETE_ON_ERROR:
+
 # Approved cells
 lib: $(LIB)/approved.txt
 

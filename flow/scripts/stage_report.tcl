@@ -46,12 +46,14 @@ set setup_tns [sta::total_negative_slack -max]
 set hold_wns [sta::worst_slack -min]
 puts [format "figures: stage %s cells %d cell_area_um2 %.0f setup_wns_ns %.3f setup_tns_ns %.2f hold_wns_ns %.3f" \
     $::env(IEX_STAGE) $cells $cell_area $setup_wns $setup_tns $hold_wns]
+puts [format "timing: setup %.4f ns, hold %.4f ns" $setup_wns $hold_wns]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3
 
 # A routed stage must meet timing and route clean, unless the miss stands in
-# signoff/pending under flow_timing or flow_routing
+# signoff/pending under flow_timing or flow_routing, or under the level's
+# own row (flow_timing_LEVEL, flow_routing_LEVEL)
 if {$routed} {
     set pending {}
     set channel [open $::env(IEX_PENDING) r]
@@ -89,6 +91,8 @@ if {$routed} {
     foreach failure $failures {
         if {$failure in $pending} {
             puts "PENDING: $failure"
+        } elseif {"${failure}_[$block getName]" in $pending} {
+            puts "PENDING: ${failure}_[$block getName]"
         } else {
             puts "FAIL: $failure"
             exit 1
