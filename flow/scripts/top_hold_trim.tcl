@@ -2,8 +2,9 @@
 
 # Until global routing, clock wires are estimated at the platform's clock
 # wire resistance, about four times that of Metal4, where the tree is
-# routed. The long tap chains to the partitions and memories then read late,
-# and the repair after the tree fixes hold against those late clocks. On the
+# routed. The long tap chains to the partitions and memories then likely
+# read late, and the repair after the tree fixes hold against those late
+# clocks (runs/top-hold-trim.rst). On the
 # routed top of the flow of commit 428e825, 1,552 of its 2,348 hold buffers
 # lay on paths with more than 0.3 ns of hold slack at the fast corner, and
 # none on a path with less than 0.5 ns of setup slack. A trim ahead of
