@@ -122,8 +122,10 @@ Plan review
        bc285e5 all five banks are inside 0.85 to 1.2 ns at the slow corner
        (0.878 to 1.199 ns) and above 0.37 ns at the fast one (from
        0.378 ns); sign-off's hold slack is +0.055 ns. Hold buffers are
-       0.28% of the partition's cell area and 2.07% of the top's, against
-       2%: a listed miss (runs/top-partition-taps.rst)
+       0.28% of the partition's cell area and 1.35% of the top's, against
+       2%, since the top's flow (commit 2cceba3) takes out those that its
+       routed clocks do not need (runs/top-hold-trim.rst); the top was 2.07%
+       before
    * - R12
      - A two-cycle sweep start costs a bubble every two lines.
      - medium

@@ -73,3 +73,23 @@ top's sign-off (+0.027 ns). The flat setup figure (+0.054 ns) is set inside
 clocked through the lane's clock gate at 2.435 ns) through the lane's
 logic; it is 0.067 ns below the partition's own sign-off (+0.121 ns). Why
 the same path reads worse under the top's tree was not read further.
+
+On the top with the hold trim
+-----------------------------
+
+The same checks on the top of the flow of commit 2cceba3
+(``runs/top-hold-trim.rst``) and the same partition::
+
+    func slow setup: WNS 0.054 ns, TNS 0.000 ns, 0 failing endpoints
+    func fast hold: WNS 0.005 ns, TNS 0.000 ns, 0 failing endpoints
+    shift slow setup: WNS 2.245 ns, TNS 0.000 ns, 0 failing endpoints
+    shift fast hold: WNS 0.005 ns, TNS 0.000 ns, 0 failing endpoints
+    flat_timing failed on all four bad inputs, as it must
+
+The worst hold is the input port path that the flow's final stage report
+reads at -0.0004 ns (``cmap_tdata[36]`` to ``u_cmap_fifo.input_data[36]``);
+the top's sign-off reads its worst hold at +0.063 ns. The worst path across
+a partition boundary at the fast corner has +0.107 ns
+(``u_merger.res_ready[1]`` to ``u_channel1/res_ready_seen``). The port
+budgets' reference registers: ``g_pixel[3].u_input.out_data[41]`` at the
+slow corner and ``u_fiducial_scheduler.g_slot[3].mx[13]`` at the fast one.

@@ -49,3 +49,4 @@ hold-margin-0.05,filbert_iex,RTL a951a4d,6_final,0.154,0.00,0.007,,0,899538,top-
 hold-margin-0,filbert_iex,RTL a951a4d,6_final,0.172,0.00,0.003,,0,888934,top-partition-taps.rst
 keep-cones,filbert_iex,RTL a951a4d,6_final,0.217,0.00,0.010,,0,904986,top-partition-taps.rst
 flat-timing,filbert_iex+iex_channel,RTL a951a4d,6_final,0.054,0.00,0.022,,,,flat-timing.rst
+hold-trim,filbert_iex,RTL a951a4d,6_final,0.216,0.00,-0.000,,0,898353,top-hold-trim.rst

@@ -1,8 +1,53 @@
 Top level: whole sign-off runs
 ==============================
 
-Signing run on the partition with the SRAM clock advance
---------------------------------------------------------
+Signing run with the hold trim
+------------------------------
+
+The top was rebuilt on the signed-off partition's views with the flow of
+commit 2cceba3, which takes out hold buffers that the routed clocks do not
+need after the global route's repair (``runs/top-hold-trim.rst``), by
+``make final-top`` at eight threads: 61,738 cells, 1,503 hold buffers
+(1.35% of its cell area), setup +0.216 ns and hold -0.0004 ns in the final
+stage report (listed as ``flow_timing_filbert_iex``), no router violation,
+no antenna violation in OpenROAD's checker (``final.def`` sha256
+7718f2f1..., ``final.gds`` cf967b7b...).
+``signoff run signoff/filbert_iex.toml -j 12 --record`` ran whole on it in
+the same build folder, from the tree of commit 267e090, and took 80
+minutes::
+
+   PASS  crossings    7 of 7 items passed, 218 s
+   PASS  equiv        6 of 6 items passed, 1461 s
+   PASS  electrical   19 of 19 items passed, 1691 s
+   PASS  slack        45 of 45 items passed, 1694 s
+   PASS  lvs          12 of 12 items passed, 2000 s
+   PASS  power        4 of 4 items passed, 3278 s
+         note: each iex_channel counts with the 48.07 mW of its own run
+   PASS  routing      6 of 6 items passed, 3359 s
+   PASS  coverage     3 of 3 items passed, 3365 s
+   PASS  gatesim      22 of 22 items passed, 3396 s
+   PASS  ir           2 of 2 items passed, 3477 s
+   PASS  mutants      2 of 2 items passed, 4208 s
+         note: survivor 91 (control): rtl/iex_position_queue.sv:80: u_channel0.u_position_queue.pin_update stuck at 1
+         note: survivor 106 (control): rtl/iex_fiducial_centroid.sv:60: u_channel3.u_fiducial_centroid.held_valid is never reset
+   PASS  drc          3 of 3 items passed, 4760 s
+         note: density was not checked
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS filbert_iex: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Figures (``runs/signoff.csv``): setup +0.304 ns (slow corner) and hold
++0.063 ns (fast corner; +0.139 ns typical, +0.244 ns slow), clock skew
+0.283 ns, port skew 0.089 ns, power 222.59 mW on the workload run, IR drop
+0.214% (2.57 mV) at the top level alone, fed over all its TopMetal2 pins,
+coverage 98.92% of lines and 96.95% of branches, mutants 100% and 90% in
+control logic (the same two survivors). Against the run below: setup
++0.047 ns and hold +0.036 ns better, 0.28 mW less. Sign-off's hold reads
+the input port path that the flow's final report reads at -0.0004 ns as
+met: its worst hold is +0.063 ns.
+
+Earlier signing run on the partition with the SRAM clock advance
+----------------------------------------------------------------
 
 The partition was rebuilt with its tree held through repair and signed
 off whole at commit bc285e5 (``runs/partition-signoff.rst``). The top was

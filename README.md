@@ -14,7 +14,7 @@ times under the top level (`filbert_iex`).
 The picture is the signed-off partition (flow of commit cd0e7a0): five
 banks in a column on the east side, the lanes and units tinted by unit.
 The top's layout picture, its placement density and the global route's
-congestion map in runs/ come from the flow of commit 428e825. The
+congestion map in runs/ come from the flow of commit 28149a0. The
 congestion map of an earlier route, before the FIFO rows moved, is kept
 beside them.
 
@@ -31,9 +31,11 @@ assertions that wait for the first reset (a5fd26a, from the top's failing
 gatesim; the netlist is unchanged). The partition's layout comes from the
 flow of commit cd0e7a0, which holds its clock tree through repair for the
 SRAM clock advance (`runs/sram-clock-advance.rst`), and the top's from the
-flow of commit 428e825 (`runs/top-partition-taps.rst`). The partition's
+flow of commit 2cceba3, which takes out the hold buffers that its routed
+clocks do not need (`runs/top-hold-trim.rst`; 28149a0 changes only a
+comment and rebuilds the same layout). The partition's
 sign-off figures come from its whole run at commit bc285e5 and the top's
-from its whole run on the flow of commit 428e825, both on those layouts
+from its whole run on the flow of commit 2cceba3, both on those layouts
 (`runs/partition-signoff.rst`, `runs/top-signoff.rst`, figures in
 `runs/signoff.csv`). Later commits change records, checks and the
 equivalence step only.
@@ -41,22 +43,23 @@ equivalence step only.
 Both levels are signed off: `signoff run signoff/iex_channel.toml` ends in
 SIGNOFF PASS (29 checks passed) and `signoff run signoff/filbert_iex.toml`
 in SIGNOFF PASS (30 checks passed). The project's own targets that
-sign-off does not measure are not all met: the die area and the top's
-hold-buffer share stay open, and the project's equivalence check leaves
-the top undecided (see Open).
+sign-off does not measure are not all met: the die area stays open, the
+project's equivalence check leaves the top undecided, and the top's final
+stage report reads hold 0.4 ps short, inside the route ECO's tolerance
+(see Open).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 6.45 ns | partition at sign-off: setup +0.121 ns, hold +0.055 ns; top at sign-off: setup +0.257 ns, hold +0.027 ns | `runs/partition-signoff.rst`, `runs/top-signoff.rst` |
+| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 6.45 ns | partition at sign-off: setup +0.121 ns, hold +0.055 ns; top at sign-off: setup +0.304 ns, hold +0.063 ns | `runs/partition-signoff.rst`, `runs/top-signoff.rst` |
 | throughput, sustained workload | 2,000 records per 1,000 cycles | 2,000 | bench `+test=workload` |
 | end to end, last pixel of a line to its last record | 320 cycles | 271 | bench `+test=workload` |
 | fiducial loop | 160 cycles | 122 | bench `+test=fiducial` |
-| planned size | about 132,000 cells | synthesis 39,269 a partition; after layout 47,822 a partition and 62,591 at the top | partition sign-off `size`, `make final-channel`, `make final-top` |
+| planned size | about 132,000 cells | synthesis 39,269 a partition; after layout 47,822 a partition and 61,738 at the top | partition sign-off `size`, `make final-channel`, `make final-top` |
 | die | within 7.0 mm2, about 1.2:1, 62% start | 8.657 mm2, 3154.56 x 2744.28 um, 1.150:1, fixed at RTL freeze with scan flops counted (listed in `signoff/pending`) | `doc/plan.rst`, Outline at RTL freeze |
 | instances outside the approved list | none | none in the netlists, DEFs and GDS of both levels | `make check-cells` |
-| static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.074% (0.88 mV), fed over all its TopMetal1 pins; top 0.213% (2.56 mV) at the top level alone, fed over all its TopMetal2 pins | `runs/partition-signoff.rst`, `runs/top-signoff.rst` |
-| power, workload run | none set | 222.87 mW, each partition at 48.07 mW | top sign-off `power` |
-| hold buffers | under 2% of cell area | partition 0.28%; top 2.07% (2,348 buffers), listed in `signoff/pending` | `make check-targets`, `runs/top-partition-taps.rst` |
+| static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.074% (0.88 mV), fed over all its TopMetal1 pins; top 0.214% (2.57 mV) at the top level alone, fed over all its TopMetal2 pins | `runs/partition-signoff.rst`, `runs/top-signoff.rst` |
+| power, workload run | none set | 222.59 mW, each partition at 48.07 mW | top sign-off `power` |
+| hold buffers | under 2% of cell area | partition 0.28%; top 1.35% (1,503 buffers) | `make check-targets`, `runs/top-hold-trim.rst` |
 | DRC, LVS, antennas | clean | clean at sign-off at both levels (the top's DRC and LVS take the signed-off partition as a black box; density is not checked) | `runs/partition-signoff.rst`, `runs/top-signoff.rst` |
 | SRAM clock advance | 0.85 to 1.2 ns slow, 0.37 ns fast | all five banks: 0.878 to 1.199 ns slow, from 0.378 ns fast | `make check-sram-advance`, `runs/partition-signoff.rst` |
 | coverage | 90% of lines and branches | partition 99.42% lines, 98.23% branches; top 98.92% and 96.95% | sign-off `coverage` |
@@ -78,30 +81,31 @@ signed off by a whole `signoff` run; both levels' figures recorded in
 simulation, target and floorplan checks on the current layouts; flat
 timing of the whole hierarchy, with each copy's parasitics, in both modes
 at both corners (`make flat-timing` on the current layouts: setup +0.054
-ns at the slow corner, hold +0.022 ns at the fast one, in both modes).
+ns at the slow corner, hold +0.005 ns at the fast one, in both modes;
+`runs/flat-timing.rst`).
 Flat timing takes each clock's port budgets at the register that the top
 alone takes them at, found in a session of the top with the partition's
 timing view. Before, the constraints' budget helper took them at the
 register nearest the mean over both levels, a partition register 0.106 ns
 later at the fast corner (`u_channel2/gen_half[17].result[15]`), and 159
-of the top's output ports then missed hold by up to 0.116 ns, where the
-top's own sign-off passed at +0.027 ns.
+of the top's output ports then missed hold by up to 0.116 ns on the
+previous top, where that top's own sign-off passed at +0.027 ns.
 
 Open:
 
 - The die is 8.657 mm2 against 7.0 mm2 (`floorplan_die_area` in
   `signoff/pending`). The design has about 48,900 cells a partition and
-  62,600 at the top after layout, against 27,000 and 24,000 planned, so the
+  61,700 at the top after layout, against 27,000 and 24,000 planned, so the
   cap needs a smaller design, not a tighter floorplan. `LANES` stays at 2:
   one lane would come nearer 132,000 cells but cannot reach the throughput
   goal of 2,000 records per 1,000 cycles.
-- The top's hold buffers are 2.07% of its cell area against 2%
-  (`targets_top_hold_buffers` in `signoff/pending`). Six in ten of its hold
-  chains end at a partition input: the partitions' port registers see the
-  clock about 1.2 ns after the top's, and the partition, with its tree
-  held through repair for the SRAM clock advance, asks about 0.04 ns more
-  hold at its inputs than before. Hold margins of 0.1, 0.05 and 0 ns in
-  the top's repairs gave 2.35%, 2.14% and 2.10%.
+- The top's final stage report reads hold -0.0004 ns at the fast corner
+  on one input port path (`cmap_tdata[36]` to `u_cmap_fifo.input_data[36]`),
+  inside the route ECO's tolerance of -0.001 ns
+  (`flow_timing_filbert_iex` in `signoff/pending`). The ECO's margin stays
+  just under zero, since one of zero or more padded thousands of ends that
+  met hold narrowly. Sign-off reads hold +0.063 ns at the
+  fast corner on this layout.
 - The project's equivalence check of the top's final netlist (`make
   equiv`) leaves 164 compare points of the Kalman multiplier undecided
   within its budget (`equiv_top` in `signoff/pending`; no answer, not a
@@ -123,7 +127,10 @@ Open:
   changes the value its one use reads (for `pin_update`, given the top's
   sender), and sign-off still counts them as survivors (18 of 20). The
   partition has no survivor left.
-- Weaknesses: flat timing reads a lane path inside a partition copy at
+- Weaknesses: the top's hold trim (0.1 ns of hold and 0.3 ns of setup
+  kept) was judged on one trial, and its cause, clock wires estimated at
+  four times Metal4's resistance until global routing, is reasoned from
+  the counts, not traced path by path (`runs/top-hold-trim.rst`); flat timing reads a lane path inside a partition copy at
   +0.054 ns, 0.067 ns below the partition's own sign-off, and why was not
   read (`runs/flat-timing.rst`); small changes of the flow move slack by tenths of a ns at
   both levels, and the tree builder's latency at the top by 0.8 ns; each
@@ -134,7 +141,7 @@ Open:
   it reaches; the router's own antenna check counts a diode joined on a
   higher metal for the lower ones, so the top's antenna ECO reads
   OpenROAD's checker instead (tools/README.rst); the top's route ECO
-  repairs hold to -0.001 ns in its own reading, and sign-off read +0.027
+  repairs hold to -0.001 ns in its own reading, and sign-off read +0.063
   ns, with no path-by-path comparison of the two; the antenna ECO's
   scripts count among the scripts that every level's stages depend on, so
   an edit to them reruns both levels' stages, with identical results;
