@@ -78,7 +78,8 @@ routed partition at both corners; the partition from synthesis to GDS,
 signed off by a whole `signoff` run; the top from synthesis to GDS,
 signed off by a whole `signoff` run; both levels' figures recorded in
 `runs/signoff.csv`; the four-state reset check; the scan shift
-simulation, target and floorplan checks on the current layouts; flat
+simulation, target and floorplan checks on the current layouts; the
+top's hold buffers under 2% of its cell area (1.35%, `runs/top-hold-trim.rst`); flat
 timing of the whole hierarchy, with each copy's parasitics, in both modes
 at both corners (`make flat-timing` on the current layouts: setup +0.054
 ns at the slow corner, hold +0.005 ns at the fast one, in both modes;
@@ -111,8 +112,10 @@ Open:
   within its budget (`equiv_top` in `signoff/pending`; no answer, not a
   difference). It proved the top of the flow of commit d4bf35b, whose
   repairs aimed at zero margin, in 4 to 9 minutes; the repairs now aim
-  0.3 ns above setup. Sign-off's own equivalence group passed on the
-  current top. The partition's proof passes.
+  0.3 ns above setup. With the layout stages' netlists added to its
+  hints, 163 points stayed open after 30 minutes (a scratch run beside a
+  sign-off, `tools/README.rst`). Sign-off's own equivalence group passed
+  on the current top. The partition's proof passes.
 - The partitions' port registers still see the clock about 1.2 ns after
   the top's registers, so the top's tree does not reach the partitions'
   clock pins early by their insertion delay (the pins come at 0.88 to
