@@ -71,8 +71,11 @@ the partition and at the top reads 5 ps worse flat (+0.022 ns) than at the
 top's sign-off (+0.027 ns). The flat setup figure (+0.054 ns) is set inside
 ``u_channel0``, from a lane's tap register (``gen_lane[1].u_lane.taps_u[0]``,
 clocked through the lane's clock gate at 2.435 ns) through the lane's
-logic; it is 0.067 ns below the partition's own sign-off (+0.121 ns). Why
-the same path reads worse under the top's tree was not read further.
+logic; it is 0.067 ns below the partition's own sign-off (+0.121 ns). The
+partition alone, timed in one session with the flow's extraction
+(``6_final.spef``) and its own constraints, reads the same path at the same
++0.054 ns, so the gap lies between the flow's extraction and timer and
+sign-off's, not in the top's tree; it was not read further.
 
 On the top with the hold trim
 -----------------------------

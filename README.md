@@ -134,8 +134,10 @@ Open:
   kept) was judged on one trial, and its cause, clock wires estimated at
   four times Metal4's resistance until global routing, is reasoned from
   the counts, not traced path by path (`runs/top-hold-trim.rst`); flat timing reads a lane path inside a partition copy at
-  +0.054 ns, 0.067 ns below the partition's own sign-off, and why was not
-  read (`runs/flat-timing.rst`); small changes of the flow move slack by tenths of a ns at
+  +0.054 ns, 0.067 ns below the partition's own sign-off; the partition
+  alone reads the same on the flow's extraction, so the gap lies between
+  the flow's reading and sign-off's, and was not read further
+  (`runs/flat-timing.rst`); small changes of the flow move slack by tenths of a ns at
   both levels, and the tree builder's latency at the top by 0.8 ns; each
   level's IR drop is fed over all its top-layer pins, which shows little;
   `check_floorplan` and `check_targets` overlap; the route ECO's nominal
