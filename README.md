@@ -108,8 +108,8 @@ Open:
   met hold narrowly. Sign-off reads hold +0.063 ns at the
   fast corner on this layout.
 - The project's equivalence check of the top's final netlist (`make
-  equiv`) leaves 164 compare points of the Kalman multiplier undecided
-  within its budget (`equiv_top` in `signoff/pending`; no answer, not a
+  equiv`) leaves 163 compare points of the Kalman multiplier undecided
+  within its 30-minute budget on the current top (164 on the previous one) (`equiv_top` in `signoff/pending`; no answer, not a
   difference). It proved the top of the flow of commit d4bf35b, whose
   repairs aimed at zero margin, in 4 to 9 minutes; the repairs now aim
   0.3 ns above setup. With the layout stages' netlists added to its
@@ -195,7 +195,10 @@ Last, on its own since its search slows down under load, it runs the
 equivalence proofs of both final netlists against the RTL (`make equiv`):
 the partition's is proven, and the top's stays undecided within its budget
 and is listed in `signoff/pending` (see Open). A miss listed in
-`signoff/pending` is reported there and does not stop it.
+`signoff/pending` is reported there and does not stop it. A clean run on
+15 cores (commit c3aa9a3, layouts equal to the signed-off ones by sha256)
+took 123 minutes: the function runs about 98, the flow and its checks 23
+beside them, the proofs 31 after them.
 
 `make signoff` rebuilds every level from a clean build to GDS, runs the
 `signoff` command on the partition and then the top, and runs the project's
