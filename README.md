@@ -197,7 +197,7 @@ the partition's is proven, and the top's stays undecided within its budget
 and is listed in `signoff/pending` (see Open). A miss listed in
 `signoff/pending` is reported there and does not stop it. A clean run on
 15 cores (commit c3aa9a3, layouts equal to the signed-off ones by sha256)
-took 123 minutes: the function runs about 98, the flow and its checks 23
+took 123 minutes: the function runs about 92, the flow and its checks 23
 beside them, the proofs 31 after them.
 
 `make signoff` rebuilds every level from a clean build to GDS, runs the
