@@ -139,8 +139,10 @@ A line is 1,024 pixels in 256 beats. Pixel *k* of beat *b* has column
 be high on beat 255 and only there. A beat 255 without ``tlast``, or ``tlast``
 on another beat, is a framing error: the channel counts it in ``FRAME_ERRORS``
 and drops beats up to and including the next ``tlast``, then starts the next
-line at beat 0. The line index advances after every completed line and wraps
-at 4,096.
+line at beat 0. A beat with an early ``tlast`` ends the drop itself, so the
+next beat starts a line at beat 0. The line index advances after every
+completed line and wraps at 4,096. Beats of a line that ends in a framing
+error, up to the error, still count in open fiducial windows.
 
 Cluster map
 ~~~~~~~~~~~
@@ -269,8 +271,10 @@ a read of a core status register while the core is in reset completes at once
 with 0, no-operation frames are taken, and a new read request replaces a
 result that was not collected. While a register copy crosses into the core
 (about three ``ring_clk`` cycles after an apply), writes to the copied
-registers are not taken. A frame that no node takes leaves the ring unchanged, so the
-host sees ``taken`` = 0 and repeats it. A ring reset drops any frame in
+registers are not taken. The copy taken when the core leaves reset blocks
+them in the same way, and can end a few ``ring_clk`` cycles after ready. A
+frame that no node takes leaves the ring unchanged, so the host sees
+``taken`` = 0 and repeats it. A ring reset drops any frame in
 flight: bytes of a frame cut by a reset never set ``taken``.
 
 Reset and readiness
@@ -309,7 +313,9 @@ Registers
 Registers live in the ring domain. The core works on a copy that is refreshed
 when the core leaves reset and when ``CTRL.apply`` is written. Read-only
 status registers are sampled from the core when a read request reaches them.
-Reset values are given in hexadecimal.
+``INFO`` is a constant of the ring domain and reads the same while the core is
+in reset. Bits outside a field read as 0 and are ignored on write. Reset
+values are given in hexadecimal.
 
 Top node (node 0)
 ~~~~~~~~~~~~~~~~~
@@ -333,8 +339,9 @@ Top node (node 0)
      - 0
      - bit 0 apply (copy this node's registers into the core; a write to
        node 7 applies every node), bit 1 load the Kalman state from ``X0``
-       to ``P0`` with the apply, bit 2 set ``table_valid``, bit 3 clear
-       ``table_valid`` (clear wins when both are set)
+       to ``P0`` with the apply (bit 1 alone does nothing), bit 2 set
+       ``table_valid``, bit 3 clear ``table_valid`` (clear wins when both
+       are set)
    * - 0x02
      - ``STATUS``
      - RO
@@ -441,7 +448,7 @@ Channel nodes (nodes 1 to 4)
    * - 0x00
      - ``INFO``
      - RO
-     - 0x0002000N
+     - ``LANES`` << 16 | N (0x0002000N at the default)
      - bits 3:0 channel number N, bits 23:16 lanes (2)
    * - 0x01
      - ``CTRL``
