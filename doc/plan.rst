@@ -103,7 +103,8 @@ y = Y + 0.5) for nominal line Y: ``pos_sweep`` = floor(y'ref) + 2, so the
 reference lies in the sweep's centre interval, between rows 1 and 2. Sweep
 *n* compares ``pos_sweep`` of the head map line with *n* (a signed difference
 modulo 4,096). A later line lets the sweep end at once without reading. An
-equal or earlier line is served by sweep *n*.
+equal or earlier line is served by sweep *n*. A sweep whose map line has not
+arrived waits for it.
 
 The sweep walks words in order. For the head cluster it computes the last-tap
 word *w* (below). When *w* equals the current word, the cluster goes to a
@@ -338,8 +339,9 @@ Fiducial tracking
 -----------------
 
 The scheduler works only while ``table_valid`` is set and ``FID_COUNT`` is
-not 0. It takes the table entries in order, wrapping after the last. For the
-head entry (xf, yf) it places the 8x8 window around the transformed centre:
+not 0. It takes the table entries in order, wrapping after the last. Setting
+``table_valid`` starts the scheduler at entry 0. For the head entry (xf, yf)
+it places the 8x8 window around the transformed centre:
 
 .. code-block:: none
 
@@ -368,7 +370,8 @@ adds the four channels' moments of a slot and, once all four are in, divides
 for the centroid and passes the measurement to the filter. The slot is freed
 when its measurement is taken into the measurement register. Clearing
 ``table_valid`` sends no cancel command: windows still open are summed and
-dropped. Window placement is serial and takes about 50 cycles an entry. Measurements reach the filter in the
+dropped, and counted nowhere. Window placement is serial and takes about 50
+cycles an entry. Measurements reach the filter in the
 order in which their windows complete; a measurement that arrives while the
 filter is busy waits for it.
 
