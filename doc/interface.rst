@@ -427,7 +427,8 @@ Top node (node 0)
      - ``FID_SKIPPED``
      - RO
      -
-     - table entries skipped (window off the strip, late, no free slot)
+     - table entries skipped (window off the strip, late, no free slot),
+       bits 15:0, stops at 0xFFFF
 
 A fiducial table entry holds the nominal centre of one bead: bits 9:0 column
 x, bits 21:10 line y, bits 31:22 zero. Entries are in increasing y (taken
@@ -639,9 +640,9 @@ Where requests meet
      - the channel sends them in slot order on consecutive cycles
    * - A window command for a slot that is still open
      - the slot restarts with the new origin; the old window sends nothing
-   * - A Kalman update and a reference-line move
-     - done one after the other, in the order requested; the transform
-       takes new coefficients only between two beats
+   * - A load (``CTRL`` apply with load) during a Kalman update
+     - the update ends, neither counted nor published unless it has already
+       published its state
    * - A table write frame while the core is in reset
      - not taken
    * - A table write while the previous one waits in the staging register

@@ -82,10 +82,10 @@ Lines are written into the five banks in rotation, one 48-bit word per beat
 (a counter picks the bank, since 4,096 lines are not a multiple of five). Sweep *n*
 starts in the cycle after line *n*'s last write and reads rows *n*-3 to *n*
 (rows 0 to 3 of the sweep) one word per cycle, all four banks at the same
-address. Line *n*+1 writes the fifth bank, which no sweep reads at that time, and
-line *n*+2 writes the bank of sweep *n*'s row 0, so a write into a
+address. Line *n* + 1 writes the fifth bank, which no sweep reads at that time, and
+line *n* + 2 writes the bank of sweep *n*'s row 0, so a write into a
 bank waits (``pix_tready`` low) until the sweep that reads it is done. At full
-rate sweep *n* ends while line *n*+1 is written, so the input never waits.
+rate sweep *n* ends while line *n* + 1 is written, so the input never waits.
 
 Read data goes from each macro straight into a capture register under its
 pins. In the next cycle the capture registers are put in row order into a
@@ -329,7 +329,7 @@ The y update starts from the state and covariance that the x update left. A
 scalar update with S <= 0 is skipped; a measurement whose two updates are
 both skipped still counts as applied and is published. A measurement with
 M0 = 0 is always rejected. A load during an update ends the update, which is
-then neither counted nor published. The filter publishes as soon as the state
+then neither counted nor published unless it has already published its state. The filter publishes as soon as the state
 is final and finishes the covariance in the next few cycles. The filter then publishes (s, ``ref``)
 to the transform and the scheduler as one set. An applied measurement counts
 in ``UPDATES`` bits 15:0, a rejected one in bits 31:16. The update, with its
