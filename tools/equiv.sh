@@ -81,4 +81,14 @@ if [ "$status" -ne 0 ]; then
     echo "equivalence: $top: exit $status (2 is no answer within the budget), wall and threads:"
     grep -o '"resources":{[^}]*}' report.json || echo "equivalence: no report written"
 fi
+
+# The verdict in the project's words, for the pending gate
+case "$status" in
+    0) verdict=equivalent ;;
+    1) verdict=different ;;
+    2) verdict=undecided ;;
+    3|4) verdict=refused ;;
+    *) verdict=failed ;;
+esac
+echo "$verdict" > verdict
 exit $status
