@@ -57,7 +57,7 @@ CHANNEL_ROUTED := 1
 
 # Layout scripts: each level's own, and those that both share
 FLOW_SCRIPTS := $(sort $(wildcard $(ROOT)/flow/scripts/*.tcl))
-SHARED_SCRIPTS := $(filter-out %/abstract.tcl %/export_def.tcl %/stage_report.tcl %/final_report.tcl %/tap_eco.tcl,\
+SHARED_SCRIPTS := $(filter-out %/abstract.tcl %/export_def.tcl %/stage_report.tcl %/timing_waiver.tcl %/final_report.tcl %/tap_eco.tcl,\
     $(filter-out $(ROOT)/flow/scripts/channel_% $(ROOT)/flow/scripts/top_%,$(FLOW_SCRIPTS)))
 CHANNEL_SCRIPTS := $(filter $(ROOT)/flow/scripts/channel_%,$(FLOW_SCRIPTS)) $(SHARED_SCRIPTS)
 TOP_SCRIPTS := $(filter $(ROOT)/flow/scripts/top_%,$(FLOW_SCRIPTS)) $(SHARED_SCRIPTS)
@@ -65,7 +65,7 @@ TOP_SCRIPTS := $(filter $(ROOT)/flow/scripts/top_%,$(FLOW_SCRIPTS)) $(SHARED_SCR
 .PHONY: all lib synth-channel place-channel cts-channel grt-channel route-channel eco-channel final-channel abstract-channel \
         synth-top place-top cts-top grt-top route-top eco-top final-top check-cells check-cells-cases \
         check-floorplan check-floorplan-cases check-sram-advance check-sram-advance-cases unit-counts equiv equiv-channel equiv-top \
-        equiv-channel-listed equiv-top-listed early \
+        equiv-channel-listed equiv-top-listed gate-cases early \
         pictures ci-flow clean
 
 all: place-top
@@ -421,24 +421,30 @@ check-sram-advance-cases: $(CHANNEL_RESULTS)/4_cts.odb
 
 # Equivalence of the last netlist of the flow with the RTL, the partition
 # as a black box at the top. A level whose proof is listed in
-# signoff/pending (a row "equiv_LEVEL reason") reports a failed or
-# undecided proof as PENDING, which does not stop the build; any other
-# failure does.
+# signoff/pending (a row "equiv_LEVEL reason") reports an undecided proof
+# as PENDING, which does not stop the build; any other failure does.
 equiv: equiv-channel-listed equiv-top-listed
 
-# listed_equiv: LEVEL (channel or top)
+# listed_equiv: LEVEL (channel or top), WORK_DIR
+# The proof's verdict decides, not make's exit status: only an undecided
+# proof that the level's row lists stands as pending.
 define listed_equiv
-	@$(MAKE) --no-print-directory equiv-$(1) || { \
-	    if grep -q "^equiv_$(1) " $(ROOT)/signoff/pending; then \
-	        echo "PENDING equiv_$(1): the proof failed or was undecided (pending: $$(grep "^equiv_$(1) " $(ROOT)/signoff/pending | cut -d' ' -f2- | sed 's/^ *//'))"; \
-	    else exit 1; fi; }
+	@rm -f $(2)/verdict
+	@$(MAKE) --no-print-directory equiv-$(1) || true
+	@bash $(ROOT)/checks/equiv_gate.sh $(2)/verdict equiv_$(1) $(ROOT)/signoff/pending
 endef
 
 equiv-channel-listed:
-	$(call listed_equiv,channel)
+	$(call listed_equiv,channel,$(CHANNEL_DIR)/equiv)
 
 equiv-top-listed:
-	$(call listed_equiv,top)
+	$(call listed_equiv,top,$(TOP_DIR)/equiv)
+
+# Cases of the pending gates: the equivalence verdicts and the flow's timing
+# waiver
+gate-cases:
+	bash tests/cases/equiv_gate_cases.sh $(OUT)/cases/equiv_gate
+	$(TCLSH) tests/cases/timing_waiver_cases.tcl
 
 equiv-channel: $(CHANNEL_DIR)/final.def
 	$(call equivalence,$(CHANNEL_DIR)/equiv,iex_channel,$(CHANNEL_DIR)/final.v,$(CHANNEL_DIR)/synth/stages,,\

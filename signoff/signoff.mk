@@ -31,7 +31,7 @@ bench-signoff-channel:
 # threads decide it in about two. It runs after the others, alone.
 test: cases-check
 	$(MAKE) --no-print-directory -j 3 bench-signoff-top bench-signoff-channel ci-flow
-	$(MAKE) --no-print-directory check-cells-cases check-floorplan-cases formal-mutants formal-mutants-cases
+	$(MAKE) --no-print-directory check-cells-cases check-floorplan-cases formal-mutants formal-mutants-cases gate-cases
 	$(MAKE) --no-print-directory equiv
 	@echo "make test: every step passed"
 

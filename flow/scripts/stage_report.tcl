@@ -53,14 +53,11 @@ report_checks -path_delay min -digits 3
 
 # A routed stage must meet timing and route clean, unless the miss stands in
 # signoff/pending under flow_timing or flow_routing, or under the level's
-# own row (flow_timing_LEVEL, flow_routing_LEVEL)
+# own row (flow_timing_LEVEL, flow_routing_LEVEL). A timing row waives only
+# the checks, slacks and endpoints that it names.
 if {$routed} {
-    set pending {}
-    set channel [open $::env(IEX_PENDING) r]
-    foreach line [split [read $channel] \n] {
-        lappend pending [lindex $line 0]
-    }
-    close $channel
+    source [file join [file dirname [info script]] timing_waiver.tcl]
+    set rows [pending_rows $::env(IEX_PENDING)]
 
     set drc_count 0
     set channel [open $::env(IEX_DRC_REPORT) r]
@@ -81,21 +78,59 @@ if {$routed} {
     }
     puts [format "routing: %d router DRC violations, %d nets without wires" $drc_count $open_nets]
 
-    set failures {}
-    if {$setup_wns < 0 || $hold_wns < 0 || !$extracted} {
-        lappend failures flow_timing
+    # the row that covers a failure: the level's own, else the shared one
+    proc covering_row {rows failure level} {
+        foreach name [list ${failure}_$level $failure] {
+            if {[dict exists $rows $name]} {
+                return $name
+            }
+        }
+        return {}
     }
-    if {$drc_count > 0 || $open_nets > 0} {
-        lappend failures flow_routing
+    set level [$block getName]
+
+    if {!$extracted} {
+        puts "FAIL: flow_timing (no extraction, so no waiver can be judged)"
+        exit 1
     }
-    foreach failure $failures {
-        if {$failure in $pending} {
-            puts "PENDING: $failure"
-        } elseif {"${failure}_[$block getName]" in $pending} {
-            puts "PENDING: ${failure}_[$block getName]"
-        } else {
-            puts "FAIL: $failure"
+    set misses {}
+    foreach {check delay worst} [list setup max $setup_wns hold min $hold_wns] {
+        if {$worst >= 0} {
+            continue
+        }
+        set endpoints {}
+        foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000 \
+                              -endpoint_path_count 1 -slack_max 0] {
+            if {[get_property $path_end slack] < 0} {
+                lappend endpoints [get_full_name [get_property $path_end endpoint]]
+            }
+        }
+        set endpoints [lsort -unique $endpoints]
+        puts [format "timing miss: %s %.4f ns at %d endpoints: %s" $check $worst [llength $endpoints] \
+                  [join [lrange $endpoints 0 19] " "]]
+        lappend misses $check $worst $endpoints
+    }
+    if {[llength $misses]} {
+        set name [covering_row $rows flow_timing $level]
+        if {$name eq ""} {
+            puts "FAIL: flow_timing"
             exit 1
         }
+        foreach {check worst endpoints} $misses {
+            set problems [waiver_problems [dict get $rows $name] $check $worst $endpoints]
+            if {[llength $problems]} {
+                puts "FAIL: flow_timing, beyond the waiver of $name: [join $problems {; }]"
+                exit 1
+            }
+        }
+        puts "PENDING: $name"
+    }
+    if {$drc_count > 0 || $open_nets > 0} {
+        set name [covering_row $rows flow_routing $level]
+        if {$name eq ""} {
+            puts "FAIL: flow_routing"
+            exit 1
+        }
+        puts "PENDING: $name"
     }
 }
