@@ -433,7 +433,7 @@ Top node (node 0)
 A fiducial table entry holds the nominal centre of one bead: bits 9:0 column
 x, bits 21:10 line y, bits 31:22 zero. Entries are in increasing y (taken
 modulo 4,096 from the first), and the scheduler goes through entries 0 to
-``FID_COUNT`` - 1 and then starts again at 0.
+``FID_COUNT`` - 1 and then starts again at 0 for the next pass of the scan.
 
 Channel nodes (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -536,7 +536,8 @@ can arrive in the two cycles after it lowers ``ready``. Only the first beat's
      - in
      - 64
      - slot *s* in bits ``32s+31:32s``: x' in bits 15:0 and y' in bits 31:16,
-       both signed 12.4; x' = ``0x8000`` marks an empty slot
+       both signed 12.4; x' = ``0x8000`` marks an empty slot, and a cluster
+       at -2,048.0 is sent as ``0x8001``, off the strip as well
    * - ``pos_sweep``
      - in
      - 12

@@ -115,8 +115,10 @@ ahead, the sweep moves on. When *w* is behind (coefficients changed inside the
 map line), the sweep moves its address back to *w* - 1, refills the capture
 and history registers and then issues. Clusters that need no pixels (empty
 slots, off the strip or outside the rows) are issued as soon as they are at
-the head. The sweep is done, and frees its banks, when the map line's last
-beat (``pos_last``) has been issued.
+the head, whether or not their sweep has started. The sweep is done, and frees
+its banks, when the map line's last beat (``pos_last``) has been issued. A
+sweep at or before the last map line issued whole in this way has nothing
+left to serve and ends at once without reading.
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -269,11 +271,17 @@ and then takes every position (x16, y16) of the line, in 1/16 units:
 
 The reference point of the line is (x16, y16) = (8192, 16 Y + 8), and
 ``pos_sweep`` = ((its y' >> 4) + 2) mod 4,096. An empty slot gives
-x' = ``0x8000``. When the filter publishes a new state, the transform
-computes dxT and dyT again and uses them from the next beat on, even inside a
-map line, and marks that beat ``pos_update``. The map line's end travels to
-the merger in a queue of eight line-end entries, so the transform waits when
-eight map lines lie between it and the merger.
+x' = ``0x8000``, and a cluster whose x' comes out as ``0x8000`` (-2,048.0) is
+sent as ``0x8001``, off the strip as well. When the filter publishes a new
+state, the transform computes dxT and dyT again and uses them from the next
+beat on, even inside a map line, and marks that beat ``pos_update``. At the
+publish it takes back the beats that it holds and has not yet sent (at most
+two) and transforms them again with the new state, so the first new beat is
+the oldest beat not yet sent and needs only the entry that each position
+queue keeps for it. No beat enters the transform between the publish and the
+switch. The map line's end travels to the merger in a queue of sixteen
+line-end entries, so the transform waits when sixteen map lines lie between
+it and the merger.
 
 Fold
 ~~~~
@@ -357,6 +365,14 @@ e < 2,048, and is issued on a free slot once e is 1 or 2. It is skipped and
 counted in ``FID_SKIPPED`` if e is 0 or at least 2,048 (late), if wx < 0 or
 wx + 7 > 1023, or if it is still waiting for a slot when e reaches 0.
 
+The entry that the wrap reaches belongs to the next pass of the scan, about
+4,096 lines later, and is neither issued nor counted until that pass comes.
+If its e is 1 or 2 when it is first placed after the wrap, it waits until e
+has been 0 or at least 2,048 (the scan has passed its window) and then until
+e is below 2,048 again. If its e is 0 or at least 2,048 then, it waits only
+for the second. From then on it is judged as above, except that a window off
+the strip is skipped only once e is 2 or less, or late.
+
 Each channel's window slot then sums, over the pixels of columns wx to wx + 7
 and lines wy to wy + 7 that it receives after the command:
 
@@ -388,7 +404,8 @@ the west pins to the cycle in which the first beat transformed with the state
 that its measurement produced (``pos_update``) has been taken by all four
 channels. The start is the earliest of the four channels: each ``fid_res``
 beat carries its age, and the top adds the register stages between the west
-pins and that channel's pixel input. Only measurements that found the filter
+pins and that channel's pixel input, and the count is taken modulo 4,096
+from the two 12-bit time stamps. Only measurements that found the filter
 idle, and were applied, are counted.
 
 Clocks and resets

@@ -5,7 +5,7 @@
 // in bit 15 of the first x, and the entry numbers of line ends found by the
 // transform wait in a short queue until the merger reaches them.
 module iex_cmap_fifo #(
-  parameter int MARKERS = 8
+  parameter int MARKERS = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,

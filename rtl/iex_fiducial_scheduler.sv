@@ -354,6 +354,8 @@ module iex_fiducial_scheduler (
   logic        issue;
   logic        slot_free;
   logic [2:0]  free_slot;
+  logic [1:0]  pass_state;
+  logic        pass_hold;
 
   always_comb begin
     slot_free = 1'b0;
@@ -370,9 +372,49 @@ module iex_fiducial_scheduler (
   assign late = lead_distance == 12'd0 || lead_distance[11];
   assign near = lead_distance == 12'd1 || lead_distance == 12'd2;
   assign deciding = active && head_state == HEAD_LOADED && place_valid;
-  assign skip = deciding && (off_strip || late);
-  assign issue = deciding && !off_strip && !late && near && slot_free;
+  assign skip = deciding && !pass_hold && (off_strip || late);
+  assign issue = deciding && !pass_hold && !off_strip && !late && near && slot_free;
   assign advance = skip || issue;
+
+  // Next pass
+  // The entry that the wrap reaches belongs to the next pass of the scan, so
+  // it is neither issued nor counted until the scan has come round to it. One
+  // still one or two lines ahead waits for the scan to pass its window first.
+  // Its off-strip skip waits for its pass too, or a table of off-strip entries
+  // would be counted again on every wrap.
+  localparam logic [1:0] PASS_OPEN = 2'd0;
+  localparam logic [1:0] PASS_AHEAD = 2'd1;
+  localparam logic [1:0] PASS_BEHIND = 2'd2;
+  localparam logic [1:0] PASS_DUE = 2'd3;
+
+  assign pass_hold = (pass_state == PASS_AHEAD) || (pass_state == PASS_BEHIND)
+                  || (pass_state == PASS_DUE && off_strip && !near && !late);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_state <= PASS_OPEN;
+    end else if (!active) begin
+      pass_state <= PASS_OPEN;
+    end else if (advance) begin
+      pass_state <= head_following >= fid_count ? PASS_AHEAD : PASS_OPEN;
+    end else if (deciding) begin
+      case (pass_state)
+        PASS_AHEAD: begin
+          if (near) begin
+            pass_state <= PASS_BEHIND;
+          end else if (!late) begin
+            pass_state <= PASS_DUE;
+          end
+        end
+        PASS_BEHIND: begin
+          if (late) begin
+            pass_state <= PASS_AHEAD;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
 
   logic command_clock;
 
@@ -947,7 +989,7 @@ module iex_fiducial_scheduler (
     if (!rst_n) begin
       loop_count <= '0;
     end else if (handshake) begin
-      loop_count <= 32'(now - measure_start) + 32'd1;
+      loop_count <= {20'd0, 12'(now - measure_start)} + 32'd1;
     end else begin
       loop_count <= loop_count + 32'd1;
     end

@@ -271,10 +271,19 @@ module iex_position_queue #(
   logic        start_now;
   logic        bound;
   logic        skip_now;
+  logic [11:0] finished_serve;
+  logic [11:0] finished_gap;
+  logic        finished_behind;
 
+  // A map line whose clusters need no pixels is issued whole without its
+  // sweep. A sweep at or before the last map line finished has nothing left
+  // to serve, so it ends at once without waiting for a map line.
+  assign finished_gap = finished_serve - sweep_number;
+  assign finished_behind = ~finished_gap[11];
   assign start_now = ~sweep_active & sweep_ready & present[0];
   assign bound = sweep_active | (start_now & (beat[0].serve == sweep_number));
-  assign skip_now = start_now & (beat[0].serve != sweep_number);
+  assign skip_now = ~sweep_active & sweep_ready
+                  & (present[0] ? (beat[0].serve != sweep_number) : finished_behind);
 
   // head line and target word
   logic [SLOTS-1:0] usable;
@@ -397,6 +406,25 @@ module iex_position_queue #(
     end else begin
       cap_word <= read_address;
       cap_next <= read_address + 8'd1;
+    end
+  end
+
+  logic finished_clock;
+
+  iex_clock_gate u_finished_gate (
+    .clk         (clk),
+    .enable      (line_done | ~channel_ready),
+    .test_enable (scan_en),
+    .gated_clk   (finished_clock)
+  );
+
+  always_ff @(posedge finished_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      finished_serve <= 12'hFFF;
+    end else if (!channel_ready) begin
+      finished_serve <= start_line + 12'd2;
+    end else begin
+      finished_serve <= beat[0].serve;
     end
   end
 

@@ -3,7 +3,9 @@
 // once per map line into a staged set, while the beats use the active set.
 // The first beat of the next line takes the staged set as it passes, and a
 // newly published state replaces the active set between two beats and marks
-// the next beat pos_update.
+// the next beat pos_update. A publish also takes back the (at most two) beats
+// still in the pipeline and transforms them again with the new state, so the
+// first new beat never waits behind old ones for room in the position queues.
 module iex_transform (
   input  logic         clk,
   input  logic         rst_n,
@@ -89,6 +91,21 @@ module iex_transform (
   logic [11:0] use_sweep;
   logic        update_pending;
 
+  // Replay of the beats taken back at a publish
+  logic [63:0] history_data [2];
+  logic        history_first [2];
+  logic [11:0] history_line [2];
+  logic [1:0]  unsent;
+  logic [1:0]  replay_count;
+  logic [1:0]  replay_next;
+  logic        replaying;
+  logic        sending;
+  logic        taken;
+  logic        beat_valid;
+  logic        beat_ready;
+  logic [63:0] beat_data;
+  logic        oldest;
+
   // Stage 1
   logic [13:0]        x16 [2];
   logic [15:0]        y16 [2];
@@ -128,6 +145,7 @@ module iex_transform (
   logic [31:0] x_q [2];
   logic [31:0] y_q [2];
   // verilator lint_on UNUSEDSIGNAL
+  logic [15:0] x_code [2];
   logic [63:0] pos_data_next;
 
   assign state_dx = state[31:0];
@@ -135,15 +153,54 @@ module iex_transform (
   assign state_a = state[95:64];
   assign state_b = state[127:96];
 
+  // Replay
+  // The pipeline holds at most the last two beats taken, and history keeps
+  // both. A publish empties the pipeline and replays the ones not yet sent,
+  // oldest first, ahead of the map FIFO. Line context goes back to the
+  // oldest of them.
+  assign sending = out_valid && out_ready;
+  assign replaying = replay_count != 2'd0;
+  assign beat_valid = replaying || in_valid;
+  assign beat_data = replay_count == 2'd2 ? history_data[1]
+                   : replay_count == 2'd1 ? history_data[0] : in_data;
+  assign taken = stage_load && !replaying;
+  assign replay_next = unsent - 2'(sending);
+  assign oldest = replay_next == 2'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unsent <= 2'd0;
+      replay_count <= 2'd0;
+    end else begin
+      unsent <= unsent + 2'(taken) - 2'(sending);
+      if (publish) begin
+        replay_count <= replay_next;
+      end else if (stage_load && replaying) begin
+        replay_count <= replay_count - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken) begin
+      history_data[0] <= in_data;
+      history_data[1] <= history_data[0];
+      history_first[0] <= line_first;
+      history_first[1] <= history_first[0];
+      history_line[0] <= beat_line;
+      history_line[1] <= history_line[0];
+    end
+  end
+
   // Engine goal
   // A first beat that the active set does not fit asks for its own line.
   // Otherwise the engine renews the current line after a publish, or gets
   // the next line ready.
-  assign beat_line = line_first ? in_data[31:20] : active_line;
+  assign beat_line = line_first ? beat_data[31:20] : active_line;
   assign active_fits = active_current && (active_line == beat_line);
 
   always_comb begin
-    if (in_valid && line_first && !active_fits) begin
+    if (beat_valid && line_first && !active_fits) begin
       engine_goal = beat_line;
     end else if (!active_current || publish) begin
       engine_goal = active_line;
@@ -226,12 +283,14 @@ module iex_transform (
   // feed the multipliers, so it takes a cycle of its own with no beat.
   assign state_switch = staged_ready && !active_current && (engine_line == engine_goal)
                         && (!stage_valid || output_load);
-  assign line_switch = in_valid && line_first && !active_fits && staged_ready && active_current
+  assign line_switch = beat_valid && line_first && !active_fits && staged_ready && active_current
                        && (engine_line == beat_line);
   assign output_load = !out_valid || out_ready;
   assign stage_free = !stage_valid || output_load;
-  assign in_ready = stage_free && !state_switch && (line_first ? (active_fits || line_switch) : active_valid);
-  assign stage_load = in_valid && in_ready;
+  assign beat_ready = stage_free && !state_switch && !publish
+                      && (line_first ? (active_fits || line_switch) : (active_valid && active_current));
+  assign stage_load = beat_valid && beat_ready;
+  assign in_ready = beat_ready && !replaying;
 
   assign use_dx = line_switch ? staged_dx : active_dx;
   assign use_dy = line_switch ? staged_dy : active_dy;
@@ -251,20 +310,29 @@ module iex_transform (
       active_dx <= 32'd0;
       active_dy <= 32'd0;
       active_sweep <= 12'd0;
-      active_line <= 12'd0;
     end else begin
       active_a <= state_a;
       active_b <= state_b;
       active_dx <= staged_dx;
       active_dy <= staged_dy;
       active_sweep <= staged_sweep;
+    end
+  end
+
+  // The line of the beats goes back with them at a publish
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_line <= 12'd0;
+    end else if (publish && replay_next != 2'd0) begin
+      active_line <= history_line[oldest];
+    end else if (state_switch || (line_switch && stage_load)) begin
       active_line <= engine_line;
     end
   end
 
-  // A publish makes the active set old at once, but beats of the same line
-  // go on with it until the state switch. The beat that follows the switch
-  // is the first one transformed with the new state.
+  // A publish makes the active set old at once, and no beat enters until the
+  // state switch. The beat that follows the switch is the first one
+  // transformed with the new state.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_current <= 1'b0;
@@ -285,8 +353,10 @@ module iex_transform (
       end else if (stage_load) begin
         update_pending <= 1'b0;
       end
-      if (stage_load) begin
-        line_first <= in_data[15];
+      if (publish && replay_next != 2'd0) begin
+        line_first <= history_first[oldest];
+      end else if (stage_load) begin
+        line_first <= beat_data[15];
       end
     end
   end
@@ -299,9 +369,9 @@ module iex_transform (
   assign a_low = {1'b0, active_a[15:0]};
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    assign x16[slot] = in_data[32*slot +: 14];
-    assign empty[slot] = in_data[32*slot + 14];
-    assign y16[slot] = in_data[32*slot + 16 +: 16];
+    assign x16[slot] = beat_data[32*slot +: 14];
+    assign empty[slot] = beat_data[32*slot + 14];
+    assign y16[slot] = beat_data[32*slot + 16 +: 16];
     assign d16[slot] = y16[slot][3:0];
     assign h16[slot] = {2'd0, x16[slot]} - 16'd8192;
 
@@ -314,6 +384,8 @@ module iex_transform (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else if (publish) begin
       stage_valid <= 1'b0;
     end else if (stage_free) begin
       stage_valid <= stage_load;
@@ -340,7 +412,7 @@ module iex_transform (
       stage_empty <= 2'd0;
     end else begin
       stage_first <= line_first;
-      stage_last <= in_data[15];
+      stage_last <= beat_data[15];
       stage_update <= update_pending;
       stage_sweep <= use_sweep;
       stage_x_sum <= x_sum_next;
@@ -363,12 +435,19 @@ module iex_transform (
     assign x_q[slot] = stage_x_sum[slot] - a_d_round[slot][31:0];
     assign y_q[slot] = stage_y_sum[slot] + {{15{stage_low[slot][17]}}, stage_low[slot][17:1]}
                        + {31'd0, stage_low[slot][0]} + b_d_round[slot][31:0];
-    assign pos_data_next[32*slot +: 16] = stage_empty[slot] ? 16'h8000 : x_q[slot][31:16];
+    // 0x8000 marks an empty slot, so a cluster landing on -2,048.0 goes out one
+    // step right, which is off the strip as well.
+    assign x_code[slot] = x_q[slot][31:16] == 16'h8000 ? 16'h8001 : x_q[slot][31:16];
+    assign pos_data_next[32*slot +: 16] = stage_empty[slot] ? 16'h8000 : x_code[slot];
     assign pos_data_next[32*slot + 16 +: 16] = y_q[slot][31:16];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      out_valid <= 1'b0;
+      pos_last <= 1'b0;
+      pos_update <= 1'b0;
+    end else if (publish) begin
       out_valid <= 1'b0;
       pos_last <= 1'b0;
       pos_update <= 1'b0;
