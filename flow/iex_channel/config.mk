@@ -71,7 +71,12 @@ export SLEW_MARGIN = 10
 # A leaf that spans a bank has to route round it: one leaf of three row
 # registers in two bank channels came out at 277 fF and a 329 ps slew, so
 # leaves stay within 60 um.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -sink_clustering_max_diameter 60
+# Without a cell list the tree builder may keep to the buffer families alone
+# (CTS-0934), which made the tree 30% later (1.77 to 1.87 ns at the tree
+# step against 1.34 to 1.44) and spread the registers of each bank by up to
+# 0.55 ns, so the list names the inverters too.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -sink_clustering_max_diameter 60 \
+    -buf_list "sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8"
 export SKIP_CTS_REPAIR_TIMING = 1
 # Every bank is clocked ahead of the registers that talk to it, which meets
 # its input hold by skew and gives the read path the time back. The window
