@@ -363,15 +363,15 @@ state is published while the entry waits. With L the line count of the most
 advanced channel and e = (wy - L) mod 4,096, the entry waits while e > 2 and
 e < 2,048, and is issued on a free slot once e is 1 or 2. It is skipped and
 counted in ``FID_SKIPPED`` if e is 0 or at least 2,048 (late), if wx < 0 or
-wx + 7 > 1023, or if it is still waiting for a slot when e reaches 0.
+wx + 7 > 1023 once e is 1 or 2, or if it is still waiting for a slot when e
+reaches 0. So every entry is judged once, as the scan reaches it.
 
 The entry that the wrap reaches belongs to the next pass of the scan, about
 4,096 lines later, and is neither issued nor counted until that pass comes.
 If its e is 1 or 2 when it is first placed after the wrap, it waits until e
 has been 0 or at least 2,048 (the scan has passed its window) and then until
 e is below 2,048 again. If its e is 0 or at least 2,048 then, it waits only
-for the second. From then on it is judged as above, except that a window off
-the strip is skipped only once e is 2 or less, or late.
+for the second. From then on it is judged as above.
 
 Each channel's window slot then sums, over the pixels of columns wx to wx + 7
 and lines wy to wy + 7 that it receives after the command:

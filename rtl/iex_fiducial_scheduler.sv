@@ -372,7 +372,7 @@ module iex_fiducial_scheduler (
   assign late = lead_distance == 12'd0 || lead_distance[11];
   assign near = lead_distance == 12'd1 || lead_distance == 12'd2;
   assign deciding = active && head_state == HEAD_LOADED && place_valid;
-  assign skip = deciding && !pass_hold && (off_strip || late);
+  assign skip = deciding && !pass_hold && (late || (off_strip && near));
   assign issue = deciding && !pass_hold && !off_strip && !late && near && slot_free;
   assign advance = skip || issue;
 
@@ -380,15 +380,13 @@ module iex_fiducial_scheduler (
   // The entry that the wrap reaches belongs to the next pass of the scan, so
   // it is neither issued nor counted until the scan has come round to it. One
   // still one or two lines ahead waits for the scan to pass its window first.
-  // Its off-strip skip waits for its pass too, or a table of off-strip entries
-  // would be counted again on every wrap.
+  // An off-strip window is skipped only when the scan reaches it, so that a
+  // table whose wrap comes back within a pass counts it once.
   localparam logic [1:0] PASS_OPEN = 2'd0;
   localparam logic [1:0] PASS_AHEAD = 2'd1;
   localparam logic [1:0] PASS_BEHIND = 2'd2;
-  localparam logic [1:0] PASS_DUE = 2'd3;
 
-  assign pass_hold = (pass_state == PASS_AHEAD) || (pass_state == PASS_BEHIND)
-                  || (pass_state == PASS_DUE && off_strip && !near && !late);
+  assign pass_hold = (pass_state == PASS_AHEAD) || (pass_state == PASS_BEHIND);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -403,7 +401,7 @@ module iex_fiducial_scheduler (
           if (near) begin
             pass_state <= PASS_BEHIND;
           end else if (!late) begin
-            pass_state <= PASS_DUE;
+            pass_state <= PASS_OPEN;
           end
         end
         PASS_BEHIND: begin
