@@ -26,7 +26,7 @@ CHANNEL_REGS = {"START_LINE": 0x03, "BACKGROUND": 0x04, "LINE_COUNT": 0x10,
                 "FRAME_ERRORS": 0x11, "RESERVED_COUNT": 0x12}
 
 # Entry kinds of the .cfg file
-WRITE, PARAM, CHECK, BEAD, STATE_WORD, CLOSE_LINE = 1, 2, 3, 4, 5, 6
+WRITE, PARAM, CHECK, BEAD, STATE_WORD, CLOSE_LINE, AIM = 1, 2, 3, 4, 5, 6, 7
 PARAM_SEED, PARAM_SHIFT, PARAM_START, PARAM_LINES, PARAM_LEAD, PARAM_BEATS, PARAM_HOLD, PARAM_SKEW = range(8)
 
 # Configuration groups: before the core leaves reset, right after it,
@@ -82,6 +82,8 @@ class Segment:
         self.lead = None
         self.output_hold = 0
         self.skew = 0
+        self.extra_lines = 0
+        self.aim = []
         self.top = {}
         self.table = []
         self.table_valid = False
@@ -148,6 +150,12 @@ def true_position(state, xf, yf):
     dist = iex.line_diff(yf, state.ref)
     return (xf - a * dist / 2048 + dx,
             yf + a * (xf - 512) / 2048 + b * dist / 2048 + dy)
+
+
+def pixel_lines(segment, sweeps):
+    """Lines each pixel source sends: up to the last sweep, and any beyond it."""
+    last_sweep = sweeps[-1] if sweeps else segment.start_line
+    return (last_sweep - segment.start_line) % 4096 + 1 + segment.extra_lines
 
 
 # Expected records
@@ -245,8 +253,7 @@ class Case:
             cfg.append((number, GROUP_RESET, WRITE, node, addr, 0, 0, data))
         for node, addr, data in segment.start_writes():
             cfg.append((number, GROUP_START, WRITE, node, addr, 0, 0, data))
-        last_sweep = sweeps[-1] if sweeps else segment.start_line
-        lines = (last_sweep - segment.start_line) % 4096 + 1
+        lines = pixel_lines(segment, sweeps)
         params = {PARAM_SEED: segment.seed, PARAM_SHIFT: segment.shift,
                   PARAM_START: segment.start_line, PARAM_LINES: lines,
                   PARAM_LEAD: 0xFFFF if segment.lead is None else segment.lead,
@@ -264,6 +271,8 @@ class Case:
                 cfg.append((number, GROUP_END, STATE_WORD, 0, field, k, 0, value & 0xFFFFFFFF))
         for k, line in enumerate(closes, start=1):
             cfg.append((number, GROUP_END, CLOSE_LINE, 0, 0, k, 0, line))
+        for k, phase in enumerate(segment.aim, start=1):
+            cfg.append((number, GROUP_END, AIM, 0, 0, k, 0, phase))
         if checks_reserved and reserved is not None:
             for channel in range(4):
                 segment.checks.append((channel + 1, CHANNEL_REGS["RESERVED_COUNT"],

@@ -173,7 +173,13 @@ def transform(state, y_line, x16, y16):
     h16 = x16 - 8192
     xq = s32(x16 * (1 << 16) + dxt - smul(a, d16))
     yq = s32(y16 * (1 << 16) + dyt + smul(a, h16) + smul(b, d16))
-    return (xq >> 16) & 0xFFFF, (yq >> 16) & 0xFFFF
+    x_image = (xq >> 16) & 0xFFFF
+
+    # 0x8000 marks an empty slot at the partition, so a cluster that lands on
+    # -2,048.0 goes out as 0x8001, which is off the strip as well
+    if x_image == EMPTY_X:
+        x_image += 1
+    return x_image, (yq >> 16) & 0xFFFF
 
 
 def pos_sweep(state, y_line):
@@ -188,6 +194,54 @@ def fiducial_window(state, xf, yf):
     xq = s32(xf * (1 << 20) + dx - smul(a, d16))
     yq = s32(yf * (1 << 20) + dy + smul(a, h16) + smul(b, d16))
     return (xq >> 20) - 3, ((yq >> 20) - 3) & 0xFFF
+
+
+def fiducial_schedule(windows, start_line, lines):
+    """Table entries issued, and the count skipped, while the line count of
+    the most advanced channel runs from start_line to start_line + lines.
+    windows[i] is the (wx, wy) of entry i. A free slot is taken as always
+    there. After the last entry the scheduler wraps to entry 0, which belongs
+    to the next pass: it first waits for the scan to pass its window, unless
+    it is already behind, and then for the window to be ahead again."""
+    issued = []
+    skipped = 0
+    head = 0
+    next_pass = False
+    wait_behind = wait_ahead = False
+    for step in range(lines + 1):
+        line = (start_line + step) & 0xFFF
+        while True:
+            wx, wy = windows[head]
+            e = (wy - line) & 0xFFF
+            if wait_behind:
+                if e < 2048:
+                    break
+                wait_behind = False
+                wait_ahead = True
+            if wait_ahead:
+                if e >= 2048:
+                    break
+                wait_ahead = False
+
+            # Judged as usual, except that an entry of the next pass is
+            # skipped for its column only once its window is close or late
+            off_strip = wx < 0 or wx + 7 > 1023
+            late = e == 0 or e >= 2048
+            if off_strip and (not next_pass or e <= 2 or late) or late:
+                skipped += 1
+            elif e <= 2:
+                issued.append(head)
+            else:
+                break
+
+            head += 1
+            next_pass = head == len(windows)
+            if next_pass:
+                head = 0
+                e = (windows[0][1] - line) & 0xFFF
+                wait_behind = e <= 2
+                wait_ahead = e >= 2048
+    return issued, skipped
 
 
 def window_moments(pixels, wx, wy, background):

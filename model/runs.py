@@ -4,7 +4,7 @@ import sys
 
 import iex
 from iex import State
-from cases import Case, Segment, Action, ONE, px, yaw_a, TOP_REGS
+from cases import Case, Segment, Action, ONE, px, yaw_a, pixel_lines, TOP_REGS
 
 SCALE_1_0002 = px(2048 * 2e-4)
 
@@ -64,7 +64,6 @@ def fiducial_filter(q, r, min_m0):
         pixels = segment.pixels()
         states = [state.copy()]
         closes = []
-        skipped = 0
         previous = None
 
         # Measurements reach the filter in the order in which their windows
@@ -73,12 +72,19 @@ def fiducial_filter(q, r, min_m0):
             wx, wy = iex.fiducial_window(state, entry & 0x3FF, entry >> 10)
             return iex.line_diff(wy + 7, segment.start_line), (wx + 7) >> 2
 
-        for entry in sorted(segment.table[:-1], key=close):
+        # Sweeps and the entries taken, as the start state places them
+        sweeps = []
+        sweep = iex.first_sweep(segment.start_line) - 1
+        for line in segment.lines:
+            sweep = iex.next_sweep(sweep, iex.pos_sweep(state, line.y))
+            sweeps.append(sweep)
+        windows = [iex.fiducial_window(state, entry & 0x3FF, entry >> 10) for entry in segment.table]
+        issued, skipped = iex.fiducial_schedule(windows, segment.start_line, pixel_lines(segment, sweeps))
+
+        for entry in sorted((segment.table[i] for i in issued), key=close):
             xf, yf = entry & 0x3FF, entry >> 10
             wx, wy = iex.fiducial_window(filt.state, xf, yf)
-            if wx < 0 or wx + 7 > 1023:
-                skipped += 1
-                continue
+            assert 0 <= wx and wx + 7 <= 1023
             assert close(entry) == (iex.line_diff(wy + 7, segment.start_line), (wx + 7) >> 2)
 
             # The window may be placed with any recent state, and must
@@ -112,9 +118,7 @@ def fiducial_filter(q, r, min_m0):
         # window closed (line c <= n + 1), and must use it once the map was
         # held back until line n - lead, two lines after the close
         candidates = []
-        sweep = iex.first_sweep(segment.start_line) - 1
-        for line in segment.lines:
-            sweep = iex.next_sweep(sweep, iex.pos_sweep(states[0], line.y))
+        for line, sweep in zip(segment.lines, sweeps):
             low = max([0] + [k for k, c in enumerate(closes, start=1)
                              if iex.line_diff(sweep - segment.lead, (c & 0xFFF) + 2) >= 0])
             high = max([0] + [k for k, c in enumerate(closes, start=1)

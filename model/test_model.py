@@ -87,6 +87,14 @@ class Transform(unittest.TestCase):
     def test_empty_slot(self):
         self.assertEqual(iex.intensity(Flat(100), 0, iex.EMPTY_X, 0, 10), iex.CODE_EMPTY)
 
+    def test_cluster_on_the_empty_code(self):
+        # X0_DX = 1,948.0 puts x = 100.0 on -2,048.0
+        state = State(0x79C00000, ref=10)
+        x_first, y_first = transform(state, 10, 1600, 16 * 10 + 8)
+        x_second, _ = transform(state, 10, 1601, 16 * 10 + 8)
+        self.assertEqual((x_first, x_second), (0x8001, 0x8001))
+        self.assertEqual(iex.intensity(Flat(100), 0, x_first, y_first, 12), iex.CODE_RESERVED)
+
 
 class Fold(unittest.TestCase):
     def test_fold_keeps_positions(self):
@@ -136,6 +144,19 @@ class Filter(unittest.TestCase):
         self.assertFalse(filt.measure(0, 0, 0, 10, 10, 13, 13))
         self.assertEqual((filt.applied, filt.rejected), (0, 3))
         self.assertEqual(state.key(), (px(0.1), 0, 0, 0, 5))
+
+
+class Schedule(unittest.TestCase):
+    def test_entries_in_turn(self):
+        windows = [(1018, 150), (97, 90), (97, 160)]
+        self.assertEqual(iex.fiducial_schedule(windows, 100, 100), ([2], 2))
+
+    def test_wrap_waits_for_the_next_pass(self):
+        self.assertEqual(iex.fiducial_schedule([(97, 117)], 100, 300), ([0], 0))
+        self.assertEqual(iex.fiducial_schedule([(97, 117)], 100, 4096 + 30), ([0, 0], 0))
+        windows = [(97, 117), (97, 137), (97, 157)]
+        self.assertEqual(iex.fiducial_schedule(windows, 100, 200), ([0, 1, 2], 0))
+        self.assertEqual(iex.fiducial_schedule(windows, 100, 4096 + 60), ([0, 1, 2] * 2, 0))
 
 
 class Channel(unittest.TestCase):
