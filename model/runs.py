@@ -201,6 +201,79 @@ def windows_in_step(case):
     assert {v for e in seg.entries for record in e[4] for v in record} == {16000, iex.CODE_EMPTY}
 
 
+# Fiducial segments on a dark field: every pixel is zero but the beads, so
+# every record is zero under any filter state and the map need not be held
+# back. The map source stays ahead, so the map FIFO is full.
+
+def dark_field(start, seed, beads):
+    seg = Segment(start, seed=seed, shift=12)
+    truth = State(px(0.35), px(-0.25), yaw_a(0.2), SCALE_1_0002, ref=start)
+    top_state(seg, px(0.15), px(-0.10), yaw_a(0.1), 0, ref=start)
+    q = (ONE >> 10, ONE >> 10, ONE >> 12, ONE >> 12)
+    seg.top.update({"Q_DX": q[0], "Q_DY": q[1], "Q_A": q[2], "Q_B": q[3], "KALMAN_EN": 1})
+    for yf in beads:
+        seg.add_bead(100, yf, truth, (2400, 3000, 1800, 1200))
+    seg.table_valid = True
+    seg.top["FID_COUNT"] = len(seg.table)
+    seg.filter = fiducial_filter(q, 0x4000, 0x40)
+    return seg
+
+
+def dark_line(segment, y, clusters):
+    """A map line of clusters spread from x = 200 to 960, clear of the beads."""
+    segment.add_line(y, [16 * 200 + 16 * 760 * k // clusters for k in range(clusters)], spread)
+
+
+def dark_records(segment):
+    return {v for e in segment.entries for record in e[4] for v in record} <= {0, iex.CODE_EMPTY}
+
+
+# Map lines of 1 to 20 beats, with entries 20 lines apart so that one
+# measurement is in flight at a time
+
+def short_lines(case):
+    beads = (812, 832, 852, 872)
+    seg = dark_field(800, 0x5EED0011, beads)
+    seg.table.append(((800 + 1000) & 0xFFF) << 10 | 512)
+    seg.top["FID_COUNT"] = len(seg.table)
+    for y in range(801, 892):
+        dark_line(seg, y, 2 * (1 + (7 * y) % 20))
+    case.add(seg)
+    assert dark_records(seg) and len(seg.states) == len(beads) + 1
+
+
+# Tables that wrap: after the last entry, entry 0 waits for the next pass
+
+def table_wrap(case):
+    seg = dark_field(900, 0x5EED0012, (920,))
+    for y in range(901, 946):
+        dark_line(seg, y, 16)
+    case.add(seg)
+    assert dark_records(seg) and len(seg.states) == 2
+
+    beads = (1020, 1040, 1060)
+    seg = dark_field(1000, 0x5EED0013, beads)
+    for y in range(1001, 1086):
+        dark_line(seg, y, 16)
+    case.add(seg)
+    assert dark_records(seg) and len(seg.states) == len(beads) + 1
+
+
+# Windows whose last pixel the testbench places in the last cycles before
+# the loop monitor's 12-bit time stamps wrap
+
+def loop_wrap(case):
+    beads = (1110, 1120, 1130)
+    seg = dark_field(1100, 0x5EED0014, beads)
+    seg.table.append(((1100 + 1000) & 0xFFF) << 10 | 512)
+    seg.top["FID_COUNT"] = len(seg.table)
+    seg.aim = [4064, 4070, 4076]
+    for y in range(1101, 1151):
+        dark_line(seg, y, 16)
+    case.add(seg)
+    assert dark_records(seg) and len(seg.states) == len(seg.aim) + 1
+
+
 def fiducial():
     case = Case("fiducial")
     seg = Segment(200, seed=0x5EED0002, shift=3)
@@ -236,6 +309,9 @@ def fiducial():
     case.add(seg)
     skewed_windows(case)
     windows_in_step(case)
+    short_lines(case)
+    table_wrap(case)
+    loop_wrap(case)
     return case
 
 
@@ -315,6 +391,26 @@ def edges():
         seg.add_line(y, [64 * ((37 * y) % 250) + 20] + ([64 * 252 + 8] if y % 3 else []), spread)
     case.add(seg)
     assert all(len(line.beats()) == 1 for line in seg.lines)
+
+    # Map lines for sweeps S+3 to S+13 whose last six are one beat of two
+    # empty slots, with sixteen pixel lines a channel
+    seg = Segment(2600, seed=0x5EED0015)
+    top_state(seg, px(0.125), px(0.125), ref=2606)
+    for y in range(2601, 2606):
+        seg.add_line(y, lattice(range(8, 248, 8)), spread)
+    for y in range(2606, 2612):
+        seg.add_line(y, [])
+    seg.extra_lines = 2
+    case.add(seg)
+    assert seg.sweeps == list(range(2603, 2614)) and pixel_lines(seg, seg.sweeps) == 16
+
+    # X0_DX of 1,948.0 puts x = 100.0 on x' = -2,048.0, the code of an empty slot
+    seg = Segment(2700, seed=0x5EED0016)
+    top_state(seg, dx=0x79C00000, ref=2700)
+    seg.add_line(2701, [1600, 1601], spread)
+    case.add(seg)
+    assert iex.transform(seg.state0(), 2701, 1600, 16 * 2701 + 3)[0] == 0x8001
+    assert {v for e in seg.entries for record in e[4] for v in record} == {iex.CODE_RESERVED}
     return case
 
 

@@ -6,7 +6,7 @@ module filbert_iex_tb;
 
   localparam int CFG_SIZE = 8192;
   localparam int MAP_SIZE = 16384;
-  localparam int EXP_SIZE = 32768;
+  localparam int EXP_SIZE = 65536;
   localparam int SEGMENTS = 16;
   localparam int STATES   = 64;
 
@@ -27,6 +27,7 @@ module filbert_iex_tb;
   logic ring_rst_n = 1'b1;
   longint cycle = 0;
   longint ring_cycle = 0;
+  longint release_cycle = 0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 6.45;
@@ -148,6 +149,8 @@ module filbert_iex_tb;
   int state_count [SEGMENTS];
   int close_key   [SEGMENTS][STATES];
   int close_count [SEGMENTS];
+  int aim_phase   [SEGMENTS][STATES];
+  int aim_count   [SEGMENTS];
 
   task automatic load_case();
     string path;
@@ -198,6 +201,7 @@ module filbert_iex_tb;
     for (int s = 0; s < SEGMENTS; s++) begin
       state_count[s] = 0;
       close_count[s] = 0;
+      aim_count[s] = 0;
     end
     for (int i = 0; cfg_mem[i][127:120] != 8'hFF; i++) begin
       segment = int'(cfg_mem[i][127:120]);
@@ -210,6 +214,10 @@ module filbert_iex_tb;
         KIND_CLOSE: begin
           close_key[segment][cfg_mem[i][87:64]] = int'(cfg_mem[i][31:0]);
           close_count[segment]++;
+        end
+        KIND_AIM: begin
+          aim_phase[segment][cfg_mem[i][87:64]] = int'(cfg_mem[i][31:0]);
+          aim_count[segment]++;
         end
         default: ;
       endcase
@@ -410,6 +418,11 @@ module filbert_iex_tb;
   int first_pause = 0;
   longint stall_from    [4];
   longint stall_to      [4];
+
+  // All sources wait at beat 0 of pause_line until cycle pause_until
+  int pause_line = -1;
+  longint pause_until = 0;
+
   longint last_pixel_time  [4096];
   int     last_pixel_count [4096];
 
@@ -499,6 +512,7 @@ module filbert_iex_tb;
           pix_tvalid[c] <= 1'b1;
         end else if ((source_restart[c] || source_lines_done[c] < line_limit)
                      && cycle >= source_hold[c]
+                     && !(source_line[c] == pause_line && source_beat[c] == 0 && cycle < pause_until)
                      && !(cycle >= stall_from[c] && cycle < stall_to[c])
                      && random_below(100) >= gap_percent[c]) begin
           pix_tdata[c] <= pixel_word(c, source_line[c], source_beat[c]);
@@ -802,6 +816,7 @@ module filbert_iex_tb;
     line_limit = param[segment][PARAM_LINES];
     output_hold_until = cycle + param[segment][PARAM_HOLD];
     channel_skew = param[segment][PARAM_SKEW];
+    pause_line = -1;
     sources_on = traffic;
     for (int line = 0; line < 4096; line++) last_pixel_count[line] = 0;
     bead.delete();
@@ -864,6 +879,21 @@ module filbert_iex_tb;
         finish_run();
       end
     end
+
+    // Every line of the sources must be taken, those after the last sweep too
+    last = lines_received();
+    quiet = 0;
+    while (lines_received() < line_limit) begin
+      @(posedge clk);
+      quiet = lines_received() == last ? quiet + 1 : 0;
+      last = lines_received();
+      if (quiet > quiet_limit) begin
+        fail($sformatf("segment %0d: the pixel input stopped after %0d of %0d lines (lines %0d %0d %0d %0d)",
+                       segment, lines_received(), line_limit, source_lines_done[0], source_lines_done[1],
+                       source_lines_done[2], source_lines_done[3]));
+        break;
+      end
+    end
   endtask
 
   // The synchronized resets start low in a two-state simulation, and the
@@ -905,6 +935,7 @@ module filbert_iex_tb;
     launch_segment(segment, !later);
     #160;
     rst_n = 1'b1;
+    release_cycle = cycle;
     if (later) begin
       wait_ready();
       write_group(segment, GROUP_START);

@@ -9,6 +9,7 @@ package filbert_iex_tb_pkg;
   localparam int KIND_BEAD  = 4;
   localparam int KIND_STATE = 5;
   localparam int KIND_CLOSE = 6;
+  localparam int KIND_AIM   = 7;
 
   localparam int PARAM_SEED  = 0;
   localparam int PARAM_SHIFT = 1;

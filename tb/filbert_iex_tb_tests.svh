@@ -176,6 +176,69 @@ function automatic void window_close(int segment, int k, output longint earliest
   if (earliest < 0) latest = -1;
 endfunction
 
+// Largest LOOP_MAX of the segments that meet the loop bound's conditions:
+// sources in step, one update in flight and the map FIFO not empty
+logic [31:0] loop_largest = 0;
+
+task automatic bounded_loop(int segment);
+  logic [31:0] loop_max;
+  ring_read(NODE_TOP, TOP_LOOP_MAX, loop_max);
+  $display("segment %0d: LOOP_MAX %0d", segment, loop_max);
+  if (loop_max == 0) fail($sformatf("segment %0d: the fiducial loop monitor never counted", segment));
+  if (loop_max > 160) fail($sformatf("segment %0d: LOOP_MAX %0d above the bound of 160 cycles", segment, loop_max));
+  if (loop_max > loop_largest) loop_largest = loop_max;
+endtask
+
+// Windows aimed at the wrap of the loop monitor's time stamps
+// The sources wait at the start of each window's last line, so that its last
+// pixel reaches the pins a chosen number of cycles (modulo 4,096) after the
+// core reset release. The update must still read its true loop time.
+bit aim_done = 0;
+
+task automatic aim_windows(int segment);
+  int line, word, phase;
+  longint target, earliest, latest;
+  logic [31:0] loop_last, loop_max, loop_largest_read;
+  aim_done = 0;
+  loop_largest_read = 0;
+  for (int k = 1; k <= aim_count[segment]; k++) begin
+    line = close_key[segment][k] & 'hFFF;
+    word = close_key[segment][k] >> 14;
+    while (source_restart[0] || source_restart[1] || source_restart[2] || source_restart[3]
+           || line_diff(start_line + lines_received(), line - 2) < 0) @(posedge clk);
+    target = release_cycle + aim_phase[segment][k];
+    while (target < cycle + 600 + word) target += 4096;
+    pause_until = target - word - 1;
+    pause_line = line;
+    do begin
+      @(posedge clk);
+      window_close(segment, k, earliest, latest);
+    end while (earliest < 0);
+
+    phase = int'((earliest - release_cycle) % 4096);
+    if (phase != aim_phase[segment][k]) begin
+      fail($sformatf("window %0d: last pixel %0d cycles (mod 4,096) after the core reset release, aimed at %0d",
+                     k, phase, aim_phase[segment][k]));
+    end
+    wait_applied(k);
+    while (cycle < earliest + 1000) @(posedge clk);
+    ring_read(NODE_TOP, TOP_LOOP_LAST, loop_last);
+    $display("window %0d: last pixel %0d cycles (mod 4,096) after the core reset release, LOOP_LAST %0d",
+             k, phase, loop_last);
+    if (loop_last == 0 || loop_last > 160) begin
+      fail($sformatf("LOOP_LAST %0d for a window whose last pixel came %0d cycles (mod 4,096) after the core reset release",
+                     loop_last, phase));
+    end
+    if (loop_last > loop_largest_read) loop_largest_read = loop_last;
+  end
+  ring_read(NODE_TOP, TOP_LOOP_MAX, loop_max);
+  if (loop_max != loop_largest_read) begin
+    fail($sformatf("LOOP_MAX %0d, while the largest LOOP_LAST read was %0d", loop_max, loop_largest_read));
+  end
+  pause_line = -1;
+  aim_done = 1;
+endtask
+
 task automatic test_fiducial();
   logic [31:0] loop_last, loop_max;
   longint bound, earliest, latest, skew;
@@ -202,7 +265,7 @@ task automatic test_fiducial();
   if (loop_max == 0 || loop_last == 0) fail("fiducial loop monitor never counted");
   if (loop_last > loop_max) fail("LOOP_LAST above LOOP_MAX");
   if (loop_max > bound) fail($sformatf("LOOP_MAX %0d above the bench's own bound %0d", loop_max, bound));
-  $display("FIGURE fiducial_loop_cycles %0d", loop_max);
+  bounded_loop(0);
 
   // Skewed sources. The loop starts at the earliest channel and needs the
   // latest one's moments, so no update can be timed shorter than the skew.
@@ -235,8 +298,25 @@ task automatic test_fiducial();
   wait_segment(2, 5000);
   check_registers(2);
 
+  // Dark field: short map lines, tables that wrap, and windows aimed at the
+  // wrap of the loop monitor's time stamps
+  for (int s = 3; s < segment_count; s++) begin
+    write_group(s, GROUP_RESET);
+    enter_segment(s);
+    if (aim_count[s] != 0) begin
+      fork
+        aim_windows(s);
+      join_none
+    end
+    wait_segment(s, 5000);
+    check_registers(s);
+    if (aim_count[s] != 0) wait (aim_done);
+    bounded_loop(s);
+  end
+
   window_slots();
   loop_start();
+  $display("FIGURE fiducial_loop_cycles %0d", loop_largest);
 endtask
 
 // Map lines of two empty slots each, from line first on, at most two
