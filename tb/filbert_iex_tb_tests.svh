@@ -149,15 +149,24 @@ task automatic background_unapplied();
   ring_write(2, CH_BACKGROUND, 32'hFFF);
 endtask
 
-// Every LOOP_LAST seen while the windows of a segment close
+// LOOP_LAST after each applied update while the windows of a segment close.
+// It is read once per update, because updates that wait for the same skew
+// read the same loop time.
 logic [31:0] loop_seen [$];
 
 task automatic watch_loop(int segment);
-  logic [31:0] value;
+  logic [31:0] count, value;
+  int applied;
   loop_seen.delete();
+  applied = 0;
   while (current_segment == segment && out_beats < param[segment][PARAM_BEATS]) begin
-    ring_read(NODE_TOP, TOP_LOOP_LAST, value);
-    if (value != 0 && (loop_seen.size() == 0 || loop_seen[$] != value)) loop_seen.push_back(value);
+    ring_read(NODE_TOP, TOP_UPDATES, count);
+    if (int'(count[15:0]) > applied) begin
+      applied = int'(count[15:0]);
+      repeat (400) @(posedge clk);
+      ring_read(NODE_TOP, TOP_LOOP_LAST, value);
+      if (value != 0) loop_seen.push_back(value);
+    end
     repeat (100) @(posedge clk);
   end
 endtask
