@@ -54,7 +54,31 @@ proc clock_names {pin} {
     lsort [lmap clock [get_property $pin clocks] {get_name $clock}]
 }
 
+# A bank outside the window stands as pending only where the row
+# sram_advance of signoff/pending names its clock pin, and its advance lies
+# within the bounds that the row gives for this corner:
+#   waiver: slow advance 0.74 to 1.32 ns at PIN PIN;
+set waiver_low ""
+set waiver_high ""
+set waiver_pins {}
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {![file readable $pending_file]} {
+    puts "FAIL: no signoff/pending at $pending_file"
+    exit 1
+}
+set channel [open $pending_file r]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^sram_advance\s+(.*)$} $line -> text]} {
+        set clause "waiver: $corner advance (-?\[0-9.\]+) to (-?\[0-9.\]+|inf) ns at (\[^;\]+);"
+        if {[regexp $clause $text -> waiver_low waiver_high names]} {
+            set waiver_pins [lsearch -all -inline -not -exact [split [string trim $names] " "] {}]
+        }
+    }
+}
+close $channel
+
 set failures 0
+set pending 0
 set checked 0
 puts [format "%-6s %-44s %9s %9s %9s %9s %9s" corner "SRAM clock pin" registers "pin (ns)" "min adv" "max adv" result]
 foreach inst [get_cells -hierarchical *] {
@@ -115,8 +139,14 @@ foreach inst [get_cells -hierarchical *] {
         set high [tcl::mathfunc::max {*}$advances]
         set result pass
         if {$low < $window_min || $high > $window_max} {
-            set result FAIL
-            incr failures
+            if {[lsearch -exact $waiver_pins $name] >= 0 && $low >= $waiver_low
+                    && ($waiver_high eq "inf" || $high <= $waiver_high)} {
+                set result PENDING
+                incr pending
+            } else {
+                set result FAIL
+                incr failures
+            }
         }
         puts [format "%-6s %-44s %9d %9.3f %9.3f %9.3f %9s" $corner $name [llength $advances] $pin_arrival $low $high $result]
         incr checked
@@ -131,4 +161,7 @@ if {$failures > 0} {
     puts "FAIL: $failures SRAM clock pins outside $window_min to $window_max ns at the $corner corner"
     exit 1
 }
-puts "check_sram_advance: $checked SRAM clock pins within $window_min to $window_max ns at the $corner corner"
+if {$pending > 0} {
+    puts "PENDING: sram_advance, $pending SRAM clock pins outside $window_min to $window_max ns at the $corner corner, within the row's $waiver_low to $waiver_high ns"
+}
+puts "check_sram_advance: [expr {$checked - $pending}] SRAM clock pins within $window_min to $window_max ns at the $corner corner"
