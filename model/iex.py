@@ -206,7 +206,6 @@ def fiducial_schedule(windows, start_line, lines):
     issued = []
     skipped = 0
     head = 0
-    next_pass = False
     wait_behind = wait_ahead = False
     for step in range(lines + 1):
         line = (start_line + step) & 0xFFF
@@ -223,11 +222,11 @@ def fiducial_schedule(windows, start_line, lines):
                     break
                 wait_ahead = False
 
-            # Judged as usual, except that an entry of the next pass is
-            # skipped for its column only once its window is close or late
+            # An off-strip window waits like any other and is skipped only
+            # when the scan reaches it
             off_strip = wx < 0 or wx + 7 > 1023
             late = e == 0 or e >= 2048
-            if off_strip and (not next_pass or e <= 2 or late) or late:
+            if late or e <= 2 and off_strip:
                 skipped += 1
             elif e <= 2:
                 issued.append(head)
@@ -235,8 +234,7 @@ def fiducial_schedule(windows, start_line, lines):
                 break
 
             head += 1
-            next_pass = head == len(windows)
-            if next_pass:
+            if head == len(windows):
                 head = 0
                 e = (windows[0][1] - line) & 0xFFF
                 wait_behind = e <= 2

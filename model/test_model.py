@@ -151,6 +151,13 @@ class Schedule(unittest.TestCase):
         windows = [(1018, 150), (97, 90), (97, 160)]
         self.assertEqual(iex.fiducial_schedule(windows, 100, 100), ([2], 2))
 
+    def test_off_strip_judged_when_reached(self):
+        self.assertEqual(iex.fiducial_schedule([(1018, 120)], 100, 0), ([], 0))
+        self.assertEqual(iex.fiducial_schedule([(1018, 120)], 100, 100), ([], 1))
+        self.assertEqual(iex.fiducial_schedule([(1018, 120)], 100, 4096 + 30), ([], 2))
+        windows = [(97, 110), (-1, 130), (97, 150)]
+        self.assertEqual(iex.fiducial_schedule(windows, 100, 100), ([0, 2], 1))
+
     def test_wrap_waits_for_the_next_pass(self):
         self.assertEqual(iex.fiducial_schedule([(97, 117)], 100, 300), ([0], 0))
         self.assertEqual(iex.fiducial_schedule([(97, 117)], 100, 4096 + 30), ([0, 0], 0))
