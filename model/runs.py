@@ -274,6 +274,32 @@ def loop_wrap(case):
     assert dark_records(seg) and len(seg.states) == len(seg.aim) + 1
 
 
+# Off-strip entries are judged when the scan reaches them. A table of one
+# entry 17 lines ahead wraps back to it within the pass, and it must still
+# be counted once.
+
+def off_strip_entries(case):
+    seg = dark_field(1200, 0x5EED0015, ())
+    seg.table.append(1220 << 10 | 1021)
+    seg.top["FID_COUNT"] = len(seg.table)
+    for y in range(1201, 1246):
+        dark_line(seg, y, 16)
+    assert iex.fiducial_window(seg.state0(), 1021, 1220)[0] + 7 > 1023
+    case.add(seg)
+    assert dark_records(seg) and len(seg.states) == 1
+    assert (0, TOP_REGS["FID_SKIPPED"], 0xFFFFFFFF, 1) in seg.checks
+
+    seg = dark_field(1300, 0x5EED0016, (1320, 1360))
+    seg.table.insert(1, 1340 << 10 | 2)
+    seg.top["FID_COUNT"] = len(seg.table)
+    for y in range(1301, 1381):
+        dark_line(seg, y, 16)
+    assert iex.fiducial_window(seg.state0(), 2, 1340)[0] < 0
+    case.add(seg)
+    assert dark_records(seg) and len(seg.states) == 3
+    assert (0, TOP_REGS["FID_SKIPPED"], 0xFFFFFFFF, 1) in seg.checks
+
+
 def fiducial():
     case = Case("fiducial")
     seg = Segment(200, seed=0x5EED0002, shift=3)
@@ -312,6 +338,7 @@ def fiducial():
     short_lines(case)
     table_wrap(case)
     loop_wrap(case)
+    off_strip_entries(case)
     return case
 
 

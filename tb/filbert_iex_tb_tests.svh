@@ -307,8 +307,8 @@ task automatic test_fiducial();
   wait_segment(2, 5000);
   check_registers(2);
 
-  // Dark field: short map lines, tables that wrap, and windows aimed at the
-  // wrap of the loop monitor's time stamps
+  // Dark field: short map lines, tables that wrap, windows aimed at the
+  // wrap of the loop monitor's time stamps, and off-strip entries
   for (int s = 3; s < segment_count; s++) begin
     write_group(s, GROUP_RESET);
     enter_segment(s);
@@ -320,7 +320,7 @@ task automatic test_fiducial();
     wait_segment(s, 5000);
     check_registers(s);
     if (aim_count[s] != 0) wait (aim_done);
-    bounded_loop(s);
+    if (close_count[s] != 0) bounded_loop(s);
   end
 
   window_slots();
