@@ -163,8 +163,11 @@ CHANNEL_ECO := $(CHANNEL_DIR)/results/ihp-sg13g2/iex_channel/eco
 # The extraction rules are nominal and sign-off reads the slow corner at
 # 1.12 times their capacitance, so load and slew keep 15% and 10% in hand.
 # The ECO's nominal reading of setup came out up to 0.05 ns better than the
-# stage report's, with both corners loaded, so setup keeps that much.
-ECO_SETUP_MARGIN := 0.05
+# stage report's, with both corners loaded. Sign-off read a recovery path of
+# the partition's reset tree, 5.8 ns of buffers and long wires, 0.117 ns
+# worse than the flow's nominal reading (-0.020 against +0.098 ns), so setup
+# keeps 0.15 ns.
+ECO_SETUP_MARGIN := 0.15
 ECO_HOLD_MARGIN := 0.05
 ECO_CAP_MARGIN := 15
 ECO_SLEW_MARGIN := 10
