@@ -608,7 +608,7 @@ commit:
      - 8,656,996
 
 The die is 8.66 mm2 at 1.150:1, against the 7.0 mm2 of the specification.
-The partitions carry about 48,600 cells after layout and the top 58,000, against
+The partitions carry about 48,300 cells after layout and the top 65,500, against
 the 27,000 and 24,000 planned; the lanes, the centroid unit and the fiducial
 scheduler are the largest (runs/first-synthesis.rst). These figures are the
 die-area goals of sign-off (``die_area_um2`` in ``signoff/*.toml``) and stand
@@ -913,8 +913,8 @@ simulation reads the chains from there.
    * - partition
      - ``scan_in[5:0]`` to ``scan_out[5:0]``
      - ``clk``
-     - 3,524
-     - 587 to 589
+     - 3,551
+     - 591 to 592
    * - partition
      - ``scan_in[6]`` to ``scan_out[6]``
      - ``ring_clk``
@@ -923,8 +923,8 @@ simulation reads the chains from there.
    * - top
      - ``scan_in[9:0]`` to ``scan_out[9:0]``
      - ``clk``
-     - 5,537 own, 14,096 in partitions
-     - 1,963 to 1,966
+     - 5,762 own, 14,204 in partitions
+     - 1,993 to 1,997
    * - top
      - ``scan_in[11:10]`` to ``scan_out[11:10]``
      - ``ring_clk``
@@ -934,13 +934,13 @@ simulation reads the chains from there.
 At the top the partitions' chains are segments. Each top chain fills with
 partition segments up to an even share of its domain, and the top's own
 flops make up the rest in segments of up to 600. Chains 0 to 7 each hold
-three segments of one partition and about 200 top flops near it, chains 8
+three segments of one partition and about 220 top flops near it, chains 8
 and 9 hold top flops alone, chain 10 takes the four partitions' ring chains
 and chain 11 the top's ring registers.
 
-The core domain holds 19,633 flops and the ring domain 1,136, so ten core
-chains and two ring chains come to 1,966 and 568 flops at most. Eleven core
-chains and one ring chain would shorten the longest chain to 1,785 flops, a
+The core domain holds 19,966 flops and the ring domain 1,136, so ten core
+chains and two ring chains come to 1,997 and 568 flops at most. Eleven core
+chains and one ring chain would shorten the longest chain to 1,816 flops, a
 shift about 9% shorter. We keep ten and two, which the constraints already use,
 until test time is budgeted.
 

@@ -1,6 +1,46 @@
 Partition sign-off
 ==================
 
+Layout after the five RTL repairs (commit c914288)
+---------------------------------------------------
+
+The partition was rebuilt from synthesis to GDS with the flow of commit
+7661508 (inverters named for the clock tree, 0.15 ns of setup kept in the
+route ECO; ``runs/repairs-relayout.rst``) at eight threads. Its final stage
+report read 48,325 cells, setup +0.017 ns and hold +0.014 ns on nominal
+wires, with no router violation (``final.def`` sha256 e105c2da...,
+``final.gds`` 4813446a...). Three banks miss the clock advance window,
+listed as ``sram_advance``.
+
+``signoff run signoff/iex_channel.toml -j 12 --record`` ran whole on it
+from the tree of commit c914288 and took 33 minutes::
+
+   PASS  equiv        6 of 6 items passed, 748 s
+   PASS  electrical   19 of 19 items passed, 855 s
+   PASS  slack        42 of 42 items passed, 856 s
+   PASS  lvs          10 of 10 items passed, 1121 s
+   PASS  bench        15 of 15 items passed, 1552 s
+   PASS  coverage     3 of 3 items passed, 1565 s
+   PASS  power        4 of 4 items passed, 1756 s
+   PASS  mutants      2 of 2 items passed, 1795 s
+   PASS  ir           2 of 2 items passed, 1817 s
+   PASS  gatesim      22 of 22 items passed, 1845 s
+   PASS  drc          3 of 3 items passed, 1896 s
+   PASS  rtl          7 of 7 items passed, 1947 s
+   SIGNOFF PASS iex_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The worst slack at the slow corner is the reset recovery path that failed
+the run before (``u_line_buffer.capture_load[1]``), now +0.010 ns; setup
+is +0.204 ns and hold +0.069 ns at the fast corner. Power is 47.91 mW, IR
+drop 0.081% (0.97 mV), coverage 99.43% of lines and 98.25% of branches,
+mutants 30 of 30 and control 20 of 20. The ``lock`` check was not
+applicable in the work tree that the run used, which has no locked copy
+of the limits beside it; the limits files are byte for byte the locked
+ones (``diff``).
+
+The run before it, on the layout of commit 0374d4a (ECO margin 0.05 ns),
+passed 28 checks and failed ``slack`` on that recovery path at -0.020 ns.
+
 Layout with the SRAM clock advance (commit bc285e5)
 ----------------------------------------------------
 

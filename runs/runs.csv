@@ -50,3 +50,12 @@ hold-margin-0,filbert_iex,RTL a951a4d,6_final,0.172,0.00,0.003,,0,888934,top-par
 keep-cones,filbert_iex,RTL a951a4d,6_final,0.217,0.00,0.010,,0,904986,top-partition-taps.rst
 flat-timing,filbert_iex+iex_channel,RTL a951a4d,6_final,0.054,0.00,0.022,,,,flat-timing.rst
 hold-trim,filbert_iex,RTL a951a4d,6_final,0.216,0.00,-0.000,,0,898353,top-hold-trim.rst
+queue-reserve-seven-chains,iex_channel,RTL first loop repair (not kept),6_final,-0.302,-0.53,-0.186,,0,669465,repairs-relayout.rst
+queue-reserve-seven-chains,filbert_iex,RTL first loop repair (not kept),6_final,-1.051,-23.14,0.003,,0,935675,repairs-relayout.rst
+queue-reserve-inverters,iex_channel,RTL first loop repair (not kept),6_final,-0.432,-36.25,0.034,,0,658627,repairs-relayout.rst
+replay-buffer-tree,iex_channel,RTL 2d607b0,6_final,0.013,0.00,0.079,,0,643571,repairs-relayout.rst
+replay-buffer-tree,filbert_iex,RTL 2d607b0,6_final,-0.019,-0.05,0.015,,0,952633,repairs-relayout.rst
+replay-inverters,iex_channel,RTL 2d607b0,6_final,0.037,0.00,0.046,,0,653668,repairs-relayout.rst
+replay-inverters,filbert_iex,RTL 2d607b0,6_final,0.165,0.00,0.001,,0,916617,repairs-relayout.rst
+eco-margin-0.15,iex_channel,RTL 1690061,6_final,0.017,0.00,0.014,,0,652195,repairs-relayout.rst
+eco-margin-0.15,filbert_iex,RTL 1690061,6_final,0.218,0.00,0.000,,0,958025,repairs-relayout.rst

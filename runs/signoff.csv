@@ -16,18 +16,18 @@ filbert_iex,synth_cells,41721
 filbert_iex,timed_endpoints,38476
 filbert_iex,wire_length_um,4.84311e+06
 iex_channel,bench_clusters_per_kcycle,2000
-iex_channel,bench_fiducial_loop_cycles,122
+iex_channel,bench_fiducial_loop_cycles,123
 iex_channel,bench_line_latency_cycles,271
-iex_channel,cell_area_um2,646226
+iex_channel,cell_area_um2,652195
 iex_channel,core_area_um2,1.68294e+06
 iex_channel,die_area_um2,1.69686e+06
 iex_channel,excepted_endpoints,268
 iex_channel,exceptions,8
-iex_channel,hold_slack_ns,0.054824
+iex_channel,hold_slack_ns,0.069444
 iex_channel,max_delays_ns,6.45
 iex_channel,period_ns,6.45
-iex_channel,power_mw,48.0675
-iex_channel,setup_slack_ns,0.121259
-iex_channel,synth_cells,39269
-iex_channel,timed_endpoints,19232
-iex_channel,wire_length_um,2.92286e+06
+iex_channel,power_mw,47.9106
+iex_channel,setup_slack_ns,0.010018
+iex_channel,synth_cells,38369
+iex_channel,timed_endpoints,19306
+iex_channel,wire_length_um,2.85144e+06
