@@ -108,4 +108,4 @@ Open after these runs
   1 and 2 come up to 0.5 ns after the write address registers, more than
   the window allows.
 - The top's starting utilization reads 63.3% against 62% within 1, since
-  the die stays at its RTL-freeze size (``floorplan_utilization``).
+  the die stays at its RTL-freeze size (``floorplan_top_utilization``).

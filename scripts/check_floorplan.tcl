@@ -26,14 +26,17 @@ set supply_layer [dict get {channel TopMetal1 top TopMetal2} $level]
 
 # Listed misses
 # A row "floorplan_ITEM reason" in the pending file lets ITEM fail without
-# failing the check, until the outline is fixed.
+# failing the check, until the outline is fixed; "floorplan_LEVEL_ITEM"
+# (LEVEL channel or top) does so for one level only.
 set pending_file [expr {[info exists ::env(IEX_PENDING)] ? $::env(IEX_PENDING) : "signoff/pending"}]
 set listed {}
 if {[file exists $pending_file]} {
     set channel [open $pending_file r]
     foreach line [split [read $channel] \n] {
-        if {[regexp {^floorplan_([a-z_]+)\s+\S} $line -> item]} {
-            lappend listed $item
+        if {[regexp {^floorplan_(?:(channel|top)_)?([a-z_]+)\s+\S} $line -> row_level item]} {
+            if {$row_level eq "" || $row_level eq $level} {
+                lappend listed $item
+            }
         }
     }
     close $channel

@@ -35,12 +35,13 @@ set supply_pin_layer [dict get {channel TopMetal1 top TopMetal2} $level]
 # Known misses
 # A row "floorplan_ITEM figure and reason" (or targets_ITEM) in the pending
 # file turns a miss of ITEM into PENDING, which does not fail the check. A
-# row targets_LEVEL_ITEM (LEVEL channel or top) does so for one level only.
+# row targets_LEVEL_ITEM or floorplan_LEVEL_ITEM (LEVEL channel or top)
+# does so for one level only.
 set pending {}
 if {[info exists ::env(IEX_PENDING)] && [file readable $::env(IEX_PENDING)]} {
     set channel [open $::env(IEX_PENDING) r]
     foreach line [split [read $channel] \n] {
-        if {[regexp {^targets_(channel|top)_([a-z_]+)\s+(\S.*)$} $line -> row_level item reason]} {
+        if {[regexp {^(?:targets|floorplan)_(channel|top)_([a-z_]+)\s+(\S.*)$} $line -> row_level item reason]} {
             if {$row_level eq $level} {
                 dict set pending $item $reason
             }
