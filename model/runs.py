@@ -408,16 +408,21 @@ def edges():
     case.add(seg)
     assert reserved_in(seg, 0, 4) == 0
 
-    # Map lines of one beat, all sent at once, and the output held off at
-    # first, so that more line ends wait for the merger than the line-end
-    # queue holds
+    # Map lines of one beat, all sent at once, with the output held off at
+    # first. The first 24 have only empty slots and clusters off the strip,
+    # which are issued without waiting for a sweep, so more line ends wait
+    # for the merger than the line-end queue holds.
     seg = Segment(2200, seed=0x5EED000B)
     top_state(seg, px(0.125), px(0.25), ref=2210)
     seg.output_hold = 4000
     for y in range(2201, 2225):
+        seg.add_line(y, [[], [0], [16 * 1022 + 8, 0]][y % 3], spread)
+    for y in range(2225, 2249):
         seg.add_line(y, [64 * ((37 * y) % 250) + 20] + ([64 * 252 + 8] if y % 3 else []), spread)
     case.add(seg)
     assert all(len(line.beats()) == 1 for line in seg.lines)
+    codes = {v for e in seg.entries if e[0] < 24 for record in e[4] for v in record}
+    assert codes == {iex.CODE_RESERVED, iex.CODE_EMPTY}
 
     # Map lines for sweeps S+3 to S+13 whose last six are one beat of two
     # empty slots, with sixteen pixel lines a channel
