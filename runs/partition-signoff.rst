@@ -1,8 +1,8 @@
 Partition sign-off
 ==================
 
-Layout after the five RTL repairs (commit c914288)
----------------------------------------------------
+Layout after the five RTL repairs (commit 3e08086)
+--------------------------------------------------
 
 The partition was rebuilt from synthesis to GDS with the flow of commit
 7661508 (inverters named for the clock tree, 0.15 ns of setup kept in the
@@ -13,7 +13,7 @@ wires, with no router violation (``final.def`` sha256 e105c2da...,
 listed as ``sram_advance``.
 
 ``signoff run signoff/iex_channel.toml -j 12 --record`` ran whole on it
-from the tree of commit c914288 and took 33 minutes::
+from the tree of commit 3e08086 and took 33 minutes::
 
    PASS  equiv        6 of 6 items passed, 748 s
    PASS  electrical   19 of 19 items passed, 855 s

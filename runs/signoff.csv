@@ -1,20 +1,20 @@
 name,figure,value
 filbert_iex,bench_clusters_per_kcycle,2000
-filbert_iex,bench_fiducial_loop_cycles,122
+filbert_iex,bench_fiducial_loop_cycles,123
 filbert_iex,bench_line_latency_cycles,271
-filbert_iex,cell_area_um2,898353
+filbert_iex,cell_area_um2,958025
 filbert_iex,core_area_um2,8.62789e+06
 filbert_iex,die_area_um2,8.657e+06
-filbert_iex,excepted_endpoints,14198
+filbert_iex,excepted_endpoints,14344
 filbert_iex,exceptions,8
-filbert_iex,hold_slack_ns,0.062907
+filbert_iex,hold_slack_ns,0.050412
 filbert_iex,max_delays_ns,26.45
 filbert_iex,period_ns,6.45
-filbert_iex,power_mw,222.591
-filbert_iex,setup_slack_ns,0.303765
-filbert_iex,synth_cells,41721
-filbert_iex,timed_endpoints,38476
-filbert_iex,wire_length_um,4.84311e+06
+filbert_iex,power_mw,224.759
+filbert_iex,setup_slack_ns,0.163799
+filbert_iex,synth_cells,42451
+filbert_iex,timed_endpoints,39522
+filbert_iex,wire_length_um,5.18495e+06
 iex_channel,bench_clusters_per_kcycle,2000
 iex_channel,bench_fiducial_loop_cycles,123
 iex_channel,bench_line_latency_cycles,271

@@ -1,6 +1,44 @@
 Top level: whole sign-off runs
 ==============================
 
+Layout after the five RTL repairs (commit c914288)
+---------------------------------------------------
+
+The top was rebuilt from synthesis on the views of the repaired partition
+(``runs/partition-signoff.rst``) with the flow of commit 7661508, at eight
+threads: 65,534 cells, 1,499 hold buffers (1.23% of its cell area), setup
++0.218 ns and hold +0.0001 ns in the final stage report, no router
+violation (``final.def`` sha256 e2f85933..., ``final.gds`` 427ecd5b...).
+``signoff run signoff/filbert_iex.toml -j 12 --record`` ran whole on it
+from the tree of commit c914288 and took 40 minutes::
+
+   PASS  equiv        6 of 6 items passed, 152 s
+   PASS  slack        45 of 45 items passed, 1264 s
+   PASS  bench        15 of 15 items passed, 1602 s
+   PASS  coverage     3 of 3 items passed, 1606 s
+   PASS  ir           2 of 2 items passed, 1759 s
+   PASS  lvs          12 of 12 items passed, 1874 s
+   PASS  gatesim      22 of 22 items passed, 2201 s
+   PASS  mutants      2 of 2 items passed, 2353 s
+           note: survivor 91 (control): rtl/iex_position_queue.sv:80: u_channel0.u_position_queue.pin_update stuck at 1
+           note: survivor 96 (control): rtl/iex_cmap_fifo.sv:160: u_cmap_fifo.position_data[15] inverted in 'position_data[15] && markers_full', in the logic of u_cmap_fifo.position_valid
+           note: survivor 105 (control): rtl/iex_fiducial_centroid.sv:60: u_channel3.u_fiducial_centroid.held_valid is never reset
+   PASS  drc          3 of 3 items passed, 2416 s
+   SIGNOFF PASS filbert_iex: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Setup is +0.164 ns at the slow corner (the map FIFO's input clock gate)
+and hold +0.050 ns at the fast one. Power is 224.76 mW, IR drop 0.262%
+(3.15 mV) at the top level alone, clock skew 0.298 ns, coverage 98.86% of
+lines and 96.42% of branches, mutants 30 of 30 and control 17 of 20. Two
+survivors are those that ``make formal-mutants`` proves harmless. The
+third, new here, showed that since the line-end queue grew to sixteen
+entries no run filled it. The edges run now sends 24 map lines that need
+no pixels ahead of its other lines, and a function run
+(``--only lock,design,bench,mutants,coverage -j 6``) at commit bd945b3
+caught that mutant: control 18 of 20, coverage unchanged. As at
+the partition, ``lock`` was not applicable in the work tree of the run,
+and the limits files are byte for byte the locked ones.
+
 Signing run with the hold trim
 ------------------------------
 
