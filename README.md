@@ -57,7 +57,7 @@ stay open, and the project's equivalence check leaves the top undecided
 | throughput, sustained workload | 2,000 records per 1,000 cycles | 2,000 | bench `+test=workload` |
 | end to end, last pixel of a line to its last record | 320 cycles | 271 | bench `+test=workload` |
 | fiducial loop | 160 cycles | 123, the largest over the fiducial run's segments that meet the bound's conditions, map lines of 1 to 20 beats among them | bench `+test=fiducial` |
-| planned size | about 132,000 cells | synthesis 38,374 a partition; after layout 48,325 a partition and 65,534 at the top | `make final-channel`, `make final-top` |
+| planned size | about 132,000 cells | synthesis 38,369 a partition; after layout 48,325 a partition and 65,534 at the top | partition sign-off `size`, `make final-channel`, `make final-top` |
 | die | within 7.0 mm2, about 1.2:1, 62% start | 8.657 mm2, 3154.56 x 2744.28 um, 1.150:1, fixed at RTL freeze with scan flops counted; starting utilization after the repairs 61.8% in the partition and 63.3% at the top (both listed in `signoff/pending`) | `doc/plan.rst`, Outline at RTL freeze; `make check-targets` |
 | instances outside the approved list | none | none in the netlists, DEFs and GDS of both levels | `make check-cells` |
 | static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.081% (0.97 mV), fed over all its TopMetal1 pins; top 0.262% (3.15 mV) at the top level alone, fed over all its TopMetal2 pins | partition and top sign-off `ir` |
