@@ -194,8 +194,13 @@ and is listed in `signoff/pending` (see Open). A miss listed in
 15 cores of commit c3aa9a3, before the repairs, took 123 minutes: the
 function runs about 92, the flow and its checks 23 beside them, the
 proofs 31 after them. The test command was not run whole on the current
-commit here; its parts were (the flow, the checks and their cases, the
-mutant proofs, the cases check and both levels' sign-off).
+commit here; its parts were: `make ci-flow` on a clean clone of commit
+88f838e passed in 13 minutes and rebuilt both signed-off `final.def`
+files byte for byte (sha256 e105c2da... and e2f85933...), the function
+runs of both levels passed at commit bd945b3, and the cases check, the
+cell and floorplan cases, the mutant proofs, the gate cases and both
+proofs ran on the signed-off layouts (the partition's EQUIVALENT, the
+top's undecided).
 
 `make signoff` rebuilds every level from a clean build to GDS, runs the
 `signoff` command on the partition and then the top, and runs the project's
