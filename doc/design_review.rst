@@ -202,3 +202,14 @@ Second review
        write stays staged until the core takes it.
      - bench ``+test=ring``: table write with a core reset during its data
        bytes
+   * - S7
+     - Every Kalman publish stopped the map input, and through the sweep
+       every pixel input, for 11 cycles while the transform worked out the
+       new line offsets, which took the sustained workload with updates to
+       1,995.6 records per 1,000 cycles.
+     - high
+     - Beats go on with the old state until the switch, which takes back
+       only the beats not yet sent and costs the stream one cycle.
+     - bench ``+test=workload``: five measurements applied one at a time
+       during the sustained workload, at most one cycle of input wait at
+       each

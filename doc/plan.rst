@@ -273,15 +273,21 @@ The reference point of the line is (x16, y16) = (8192, 16 Y + 8), and
 ``pos_sweep`` = ((its y' >> 4) + 2) mod 4,096. An empty slot gives
 x' = ``0x8000``, and a cluster whose x' comes out as ``0x8000`` (-2,048.0) is
 sent as ``0x8001``, off the strip as well. When the filter publishes a new
-state, the transform computes dxT and dyT again and uses them from the next
-beat on, even inside a map line, and marks that beat ``pos_update``. At the
-publish it takes back the beats that it holds and has not yet sent (at most
-two) and transforms them again with the new state, so the first new beat is
-the oldest beat not yet sent and needs only the entry that each position
-queue keeps for it. No beat enters the transform between the publish and the
-switch. The map line's end travels to the merger in a queue of sixteen
-line-end entries, so the transform waits when sixteen map lines lie between
-it and the merger.
+state, the transform works out dxT and dyT for it while the beats go on
+with the old state, even inside a map line: first for the line of the
+oldest beat not yet sent (nine cycles), then for the line after it (four,
+from the products of the first). The next line's offsets under the old
+state, ready at the publish, are kept, so a map line that ends before the
+switch is followed by the next one at full rate. At the switch to the new
+state, about 15 cycles after the publish, the transform takes back the
+beats that it holds and has not yet sent (at most two) and transforms them
+again with the new state. The first new beat is therefore the oldest beat
+not yet sent, is marked ``pos_update`` and needs only the entry that each
+position queue keeps for it, and the next line's new offsets are ready when
+that line starts. The switch costs the stream one cycle. Map lines of fewer
+than about 20 beats can end twice before the switch, and the second end
+waits for it. The map line's end travels to the merger in a queue of sixteen line-end entries,
+so the transform waits when sixteen map lines lie between it and the merger.
 
 Fold
 ~~~~
@@ -337,9 +343,10 @@ The y update starts from the state and covariance that the x update left. A
 scalar update with S <= 0 is skipped; a measurement whose two updates are
 both skipped still counts as applied and is published. A measurement with
 M0 = 0 is always rejected. A load during an update ends the update, which is
-then neither counted nor published unless it has already published its state. The filter publishes as soon as the state
-is final and finishes the covariance in the next few cycles. The filter then publishes (s, ``ref``)
-to the transform and the scheduler as one set. An applied measurement counts
+then neither counted nor published unless it has already published its
+state. The filter publishes as soon as the state is final, and finishes the
+covariance in the next few cycles. It publishes (s, ``ref``) to the
+transform and the scheduler as one set. An applied measurement counts
 in ``UPDATES`` bits 15:0, a rejected one in bits 31:16. The update, with its
 fold, must take at most 100 cycles.
 
@@ -490,12 +497,13 @@ Latency budgets
      - 26
    * - fold and measurement update
      - 100
-   * - new coefficients in the transform
-     - 10
+   * - new coefficients in the transform, for the oldest line and the
+       next, and the switch
+     - 15
    * - next beat through the transform to all four partitions
      - 8
    * - total, against 160
-     - 153
+     - 158
 
 .. list-table:: End to end
    :header-rows: 1
