@@ -52,12 +52,42 @@ def workload():
     for y in range(101, 111):
         seg.add_line(y, lattice(range(256)), spread)
     case.add(seg)
+    updates_workload(case)
     return case
+
+
+# The lattice at x = 2k + 0.5 on y = Y + 0.5, with five beads 16 lines apart
+# measured one at a time. Each bead sits off its table entry by its own
+# amount, so every update moves the records. The map is not held back, but
+# the position queues keep the transform within a line of its sweep, so the
+# states of each map line are bounded as for a map held back to its sweep.
+
+def updates_workload(case):
+    start = 1600
+    seg = Segment(start, seed=0x5EED0017, shift=1)
+    seg.background = 0x7FF
+    top_state(seg, ref=start)
+    seg.top.update({"KALMAN_EN": 1, "P0_A": 0x100, "P0_B": 0x100})
+    offsets = ((0.25, -0.1875), (-0.125, 0.25), (0.3125, 0.0625), (-0.25, -0.25), (0.125, 0.3125))
+    for k, (xf, (dx, dy)) in enumerate(zip((300, 700, 150, 900, 520), offsets)):
+        truth = State(px(dx), px(dy), yaw_a(0.1), 0, ref=start)
+        seg.add_bead(xf, start + 16 * (k + 1), truth, (1800, 2000, 1600, 1900))
+    seg.table.append(((start + 1500) & 0xFFF) << 10 | 512)
+    seg.table_valid = True
+    seg.top["FID_COUNT"] = len(seg.table)
+    for y in range(start + 1, start + 101):
+        seg.add_line(y, [32 * k + 8 for k in range(512)], lambda i, x: 8)
+    seg.filter = fiducial_filter((0, 0, 0, 0), 0x4000, 0x40, lead=0)
+    case.add(seg)
+    assert len(seg.states) == len(offsets) + 1
+    assert all(abs(iex.sext(state.s[0], 32)) < ONE // 2 for state in seg.states)
 
 
 # Fiducial loop
 
-def fiducial_filter(q, r, min_m0):
+def fiducial_filter(q, r, min_m0, lead=None):
+    """lead bounds the states of a map that is not held back, as if it were
+    held back to that many lines ahead of its sweep."""
     def run(segment):
         state = segment.state0()
         filt = iex.Filter(state, q, r, min_m0, enabled=True)
@@ -108,7 +138,8 @@ def fiducial_filter(q, r, min_m0):
 
         # A map that is not held back may be transformed with any state, so
         # its records must not depend on it
-        if segment.lead is None:
+        held = segment.lead if segment.lead is not None else lead
+        if held is None:
             every = list(range(len(states)))
             candidates = [every for line in segment.lines for _ in line.beats()]
             segment.checks += final_checks(states[-1], filt, skipped)
@@ -120,7 +151,7 @@ def fiducial_filter(q, r, min_m0):
         candidates = []
         for line, sweep in zip(segment.lines, sweeps):
             low = max([0] + [k for k, c in enumerate(closes, start=1)
-                             if iex.line_diff(sweep - segment.lead, (c & 0xFFF) + 2) >= 0])
+                             if iex.line_diff(sweep - held, (c & 0xFFF) + 2) >= 0])
             high = max([0] + [k for k, c in enumerate(closes, start=1)
                               if iex.line_diff(sweep + 1, c & 0xFFF) >= 0])
             candidates += [list(range(low, high + 1)) for _ in line.beats()]

@@ -5,7 +5,7 @@ module filbert_iex_tb;
   import filbert_iex_tb_pkg::*;
 
   localparam int CFG_SIZE = 8192;
-  localparam int MAP_SIZE = 16384;
+  localparam int MAP_SIZE = 32768;
   localparam int EXP_SIZE = 65536;
   localparam int SEGMENTS = 16;
   localparam int STATES   = 64;
@@ -630,6 +630,7 @@ module filbert_iex_tb;
   int ready_percent = 100;
   longint output_hold_until = 0;
   longint state_first_time [STATES];
+  int state_first_beat [STATES];
   int map_line_number = 0;
   longint line_first_time [4096];
   int line_first_beat [4096];
@@ -717,6 +718,7 @@ module filbert_iex_tb;
       while (state_index < int'(want[183:176])) begin
         state_index++;
         state_first_time[state_index] = cycle;
+        state_first_beat[state_index] = out_beats;
       end
     end
 

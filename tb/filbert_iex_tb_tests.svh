@@ -11,22 +11,27 @@ endtask
 // Sustained workload
 task automatic test_workload();
   int first, last;
-  longint records, cycles;
+  longint records, cycles, lattice_latency;
   measure_latency = 1;
-  run_segments(5000);
+  power_up(0);
+  wait_segment(0, 5000);
+  check_registers(0);
   first = 1;
   last = map_line_number - 1;
   records = 2 * (line_first_beat[last] - line_first_beat[first]);
   cycles = line_first_time[last] - line_first_time[first];
   $display("records %0d in %0d cycles between map lines %0d and %0d", records, cycles, first, last);
   $display("FIGURE clusters_per_kcycle %0d", records * 1000 / cycles);
-  $display("FIGURE line_latency_cycles %0d", latency_max);
 
   // Neither the map nor the output stalls here, and no word completes more
   // than two clusters, so every line must meet the end-to-end bound
   if (latency_max > 320) fail($sformatf("line latency of %0d cycles, above 320", latency_max));
+  lattice_latency = latency_max;
 
   relaid_workload();
+  updates_workload(1);
+  if (lattice_latency > latency_max) latency_max = lattice_latency;
+  $display("FIGURE line_latency_cycles %0d", latency_max);
 endtask
 
 // Workload lines led by two off-strip clusters
@@ -246,6 +251,120 @@ task automatic aim_windows(int segment);
   end
   pause_line = -1;
   aim_done = 1;
+endtask
+
+// Input waits while a stretch is watched, by port: pixels 0 to 3, map 4
+bit watch_waits = 0;
+int wait_port [$];
+longint wait_cycle [$];
+
+always @(posedge clk) begin
+  if (watch_waits && rst_n) begin
+    for (int c = 0; c < 4; c++) begin
+      if (pix_tvalid[c] && !pix_tready[c]) begin
+        wait_port.push_back(c);
+        wait_cycle.push_back(cycle);
+      end
+    end
+    if (cmap_tvalid && !cmap_tready) begin
+      wait_port.push_back(4);
+      wait_cycle.push_back(cycle);
+    end
+  end
+end
+
+// Workload with filter updates
+// A publish can't be seen at the pins directly. Each one follows the last
+// pixel of its window (the earliest channel) by LOOP_LAST cycles, at most
+// 160, and a sweep that it holds up stalls the pixel inputs at the next
+// line start. Waits are therefore charged to the update whose window ended
+// up to four lines before them.
+localparam int PUBLISH_SPAN = 1024;
+
+task automatic updates_workload(int segment);
+  int first, last, updates, outside, worst, beat;
+  bit charged;
+  int waits [5];
+  longint records, cycles, earliest, latest;
+  longint window_end [$];
+  real rate;
+  string over;
+
+  wait_port.delete();
+  wait_cycle.delete();
+  latency_max = 0;
+  measure_latency = 1;
+  write_group(segment, GROUP_RESET);
+  enter_segment(segment);
+  fork
+    watch_loop(segment);
+  join_none
+
+  // Pipeline full from the first record of map line 1 on
+  while (map_line_number < 2) @(posedge clk);
+  watch_waits = 1;
+  wait_segment(segment, 5000);
+  watch_waits = 0;
+  check_registers(segment);
+
+  // Throughput over whole lines
+  first = 1;
+  last = map_line_number - 1;
+  records = 2 * (line_first_beat[last] - line_first_beat[first]);
+  cycles = line_first_time[last] - line_first_time[first];
+  rate = 1000.0 * real'(records) / real'(cycles);
+  $display("filter updates: records %0d in %0d cycles between map lines %0d and %0d", records, cycles, first, last);
+  $display("FIGURE updates_clusters_per_kcycle %0.1f", rate);
+  if (rate < 1999.5) begin
+    fail($sformatf("%0.1f records per 1,000 cycles through %0d filter updates, below 2,000", rate, close_count[segment]));
+  end
+
+  // Waits charged to each update
+  worst = 0;
+  outside = 0;
+  updates = close_count[segment];
+  for (int k = 1; k <= updates; k++) begin
+    window_close(segment, k, earliest, latest);
+    window_end.push_back(earliest);
+    if (earliest < 0) fail($sformatf("last pixel of window %0d not seen", k));
+  end
+  for (int i = 0; i < wait_port.size(); i++) begin
+    charged = 0;
+    for (int k = 1; k <= updates; k++) begin
+      if (window_end[k - 1] >= 0 && wait_cycle[i] >= window_end[k - 1]
+          && wait_cycle[i] < window_end[k - 1] + PUBLISH_SPAN) charged = 1;
+    end
+    if (!charged) outside++;
+  end
+  for (int k = 1; k <= updates; k++) begin
+    for (int p = 0; p < 5; p++) waits[p] = 0;
+    for (int i = 0; i < wait_port.size(); i++) begin
+      if (wait_cycle[i] >= window_end[k - 1] && wait_cycle[i] < window_end[k - 1] + PUBLISH_SPAN) waits[wait_port[i]]++;
+    end
+    beat = k <= state_index ? state_first_beat[k] : -1;
+    $display("update %0d: window's last pixel at cycle %0d, LOOP_LAST %0d, first record with it map line %0d beat %0d, waits map %0d pixels %0d %0d %0d %0d",
+             k, window_end[k - 1], k <= loop_seen.size() ? loop_seen[k - 1] : 0, beat / 256, beat % 256,
+             waits[4], waits[0], waits[1], waits[2], waits[3]);
+    over = "";
+    for (int p = 0; p < 5; p++) begin
+      if (waits[p] > worst) worst = waits[p];
+      if (waits[p] > 1) over = {over, p == 4 ? " map" : $sformatf(" pix%0d", p)};
+    end
+    if (over != "") fail($sformatf("update %0d: inputs waited more than one cycle:%s", k, over));
+  end
+  $display("%0d waits outside the updates", outside);
+  if (outside != 0) fail($sformatf("%0d input waits away from any update", outside));
+  $display("FIGURE publish_wait_cycles %0d", worst);
+
+  // Loop and line latency
+  if (loop_seen.size() != updates) fail($sformatf("%0d LOOP_LAST values seen for %0d updates", loop_seen.size(), updates));
+  foreach (loop_seen[i]) begin
+    if (loop_seen[i] > 160) fail($sformatf("LOOP_LAST %0d above the bound of 160 cycles", loop_seen[i]));
+  end
+  bounded_loop(segment);
+  $display("FIGURE fiducial_loop_cycles %0d", loop_largest);
+  $display("line latency with filter updates %0d cycles", latency_max);
+  if (latency_max > 280) fail($sformatf("line latency of %0d cycles with filter updates, above 280", latency_max));
 endtask
 
 task automatic test_fiducial();
