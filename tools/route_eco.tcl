@@ -2,8 +2,15 @@
 
 set platform $::env(PLATFORM_DIR)
 
-define_corners slow fast
-foreach corner {slow fast} {
+# IEX_CORNERS = fast times hold in a session of the fast corner alone, as
+# sign-off and flat timing do. With both corners loaded, the top read its
+# input ports' hold up to 0.023 ns better than that.
+set corners {slow fast}
+if {[info exists ::env(IEX_CORNERS)] && $::env(IEX_CORNERS) ne ""} {
+    set corners $::env(IEX_CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
     foreach lib $::env(IEX_LIBS_[string toupper $corner]) {
         read_liberty -corner $corner $lib
     }

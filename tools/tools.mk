@@ -119,17 +119,18 @@ define equivalence
 	@EQUIV_THREADS=$(TOOL_THREADS) bash $(ROOT)/tools/equiv.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" $(RTL_FILES)
 endef
 
-# route_eco: ODB, SDC, SLOW_LIBS, FAST_LIBS, ODB_OUT, SDC_OUT, LOG[, ANTENNA_MARGIN]
+# route_eco: ODB, SDC, SLOW_LIBS, FAST_LIBS, ODB_OUT, SDC_OUT, LOG[, ANTENNA_MARGIN[, CORNERS[, HOLD_MARGIN]]]
 # Repair on extracted wires of the routed database and route again, the
 # margins as the flow's own repair has them; with an antenna margin (percent),
-# nets that near an antenna limit get diodes too
+# nets that near an antenna limit get diodes too, and CORNERS = fast loads
+# the fast corner alone
 define route_eco
 	@mkdir -p $(dir $(5))
 	@echo "route ECO: $(notdir $(1))"
 	@IEX_ODB=$(1) IEX_SDC_FILE=$(2) IEX_LIBS_SLOW="$(3)" IEX_LIBS_FAST="$(4)" \
 	IEX_ODB_OUT=$(5) IEX_SDC_OUT=$(6) IEX_DRC_OUT=$(dir $(5))5_route_drc.rpt IEX_DONT_USE="$$(cat $(LIB)/dont_use.txt)" \
-	IEX_SETUP_MARGIN=$(ECO_SETUP_MARGIN) IEX_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	IEX_CAP_MARGIN=$(ECO_CAP_MARGIN) IEX_SLEW_MARGIN=$(ECO_SLEW_MARGIN) IEX_ANTENNA_MARGIN=$(8) \
+	IEX_SETUP_MARGIN=$(ECO_SETUP_MARGIN) IEX_HOLD_MARGIN=$(if $(10),$(10),$(ECO_HOLD_MARGIN)) \
+	IEX_CAP_MARGIN=$(ECO_CAP_MARGIN) IEX_SLEW_MARGIN=$(ECO_SLEW_MARGIN) IEX_ANTENNA_MARGIN=$(8) IEX_CORNERS="$(9)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYPNR) -threads $(TOOL_THREADS) -exit $(ROOT)/tools/route_eco.tcl > $(7) 2>&1 || { tail -20 $(7); exit 1; }
 	@grep -h "^worst slack\|^tns" $(7)
