@@ -153,11 +153,20 @@ $(STAMPS)/route-channel.sum: $(CHANNEL_RESULTS)/5_1_grt.odb flow/iex_channel/con
 $(CHANNEL_RESULTS)/5_2_route.odb: $(STAMPS)/route-channel.sum
 	$(call flow,$(CHANNEL_DIR),flow/iex_channel/config.mk,$(CHANNEL_NETLIST),do-5_2_route)
 
-# Timing ECO on the routed partition
-# The last setup and hold misses are repaired on extracted wires of the
-# routed database, which is then routed again. The result stands in a flow
-# variant of its own, from which fill, the final report and the GDS follow.
+# Bank clock taps on the routed partition
+# The taps are set on estimated wires, and routing moves banks and
+# registers by up to 0.2 ns, so the taps are trimmed on extracted wires of
+# the routed partition. The window is the specification's.
 CHANNEL_ECO := $(CHANNEL_DIR)/results/ihp-sg13g2/iex_channel/eco
+SRAM_ADVANCE_WINDOW := 0.85 1.2 0.37
+
+$(STAMPS)/tap-eco-channel.sum: $(CHANNEL_RESULTS)/5_2_route.odb flow/scripts/tap_eco.tcl tools/tools.mk \
+        constraints/iex_channel.sdc FORCE
+	$(content_stamp)
+
+$(CHANNEL_ECO)/5_2_1_taps.odb: $(STAMPS)/tap-eco-channel.sum
+	$(call tap_eco,$(CHANNEL_RESULTS)/5_2_route.odb,$(ROOT)/constraints/iex_channel.sdc,\
+	    $(CHANNEL_LIBS_slow),$(CHANNEL_LIBS_fast),$@,$(CHANNEL_DIR)/tap_eco.log,$(SRAM_ADVANCE_WINDOW))
 
 # Margins of the route ECO at both levels
 # The extraction rules are nominal and sign-off reads the slow corner at
@@ -192,35 +201,34 @@ ECO_SETUP_MARGIN_TOP := 0.2
 # 2%. With -0.001 ns the same route took 3 buffers, and hold may miss by at
 # most that much in the ECO's reading. The partition keeps 0.05 ns.
 ECO_HOLD_MARGIN_TOP := -0.001
+# With both corners loaded the ECO read the top's input ports' hold up to
+# 0.023 ns better than a session of the fast corner alone, as sign-off and
+# flat timing take it, and flat timing then missed by 0.021 ns at 26 input
+# registers. Mending them in the two-corner session against inputs 0.05 ns
+# earlier took 1,570 more hold buffers (2.68% of the cell area against 2%),
+# so a second pass repairs hold in a session of the fast corner alone.
+ECO_FAST_HOLD_MARGIN_TOP := 0.005
 
 $(ECO_SETTINGS): FORCE
 	@mkdir -p $(@D)
-	@echo "$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_ANTENNA_MARGIN_TOP) $(ECO_SETUP_MARGIN_TOP) $(ECO_HOLD_MARGIN_TOP)" > $@.new
+	@echo "$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CAP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_ANTENNA_MARGIN_TOP) $(ECO_SETUP_MARGIN_TOP) $(ECO_HOLD_MARGIN_TOP) $(ECO_FAST_HOLD_MARGIN_TOP)" > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
+# Timing ECO on the routed partition
+# The last setup and hold misses are repaired on extracted wires of the
+# routed database with its final taps, and it is then routed again. Tap
+# moves shift registers by up to 0.3 ns, so the repair comes after them. The
+# result stands in a flow variant of its own, from which fill, the final
+# report and the GDS follow.
 eco-channel: $(CHANNEL_ECO)/5_2_route.odb
 
-$(STAMPS)/eco-channel.sum: $(CHANNEL_RESULTS)/5_2_route.odb tools/route_eco.tcl tools/tools.mk \
+$(STAMPS)/eco-channel.sum: $(CHANNEL_ECO)/5_2_1_taps.odb tools/route_eco.tcl tools/tools.mk \
         constraints/iex_channel.sdc $(LIB)/dont_use.txt $(ECO_SETTINGS) FORCE
 	$(content_stamp)
 
-$(CHANNEL_ECO)/5_2_1_timing.odb: $(STAMPS)/eco-channel.sum
-	$(call route_eco,$(CHANNEL_RESULTS)/5_2_route.odb,$(ROOT)/constraints/iex_channel.sdc,\
+$(CHANNEL_ECO)/5_2_route.odb: $(STAMPS)/eco-channel.sum
+	$(call route_eco,$(CHANNEL_ECO)/5_2_1_taps.odb,$(ROOT)/constraints/iex_channel.sdc,\
 	    $(CHANNEL_LIBS_slow),$(CHANNEL_LIBS_fast),$@,$(CHANNEL_ECO)/5_1_grt.sdc,$(CHANNEL_DIR)/eco.log)
-
-# Bank clock taps on the routed partition
-# The taps are set on estimated wires, and routing moves banks and
-# registers by up to 0.2 ns, so the taps are trimmed on extracted wires
-# after the timing ECO. The window is the specification's.
-SRAM_ADVANCE_WINDOW := 0.85 1.2 0.37
-
-$(STAMPS)/tap-eco-channel.sum: $(CHANNEL_ECO)/5_2_1_timing.odb flow/scripts/tap_eco.tcl tools/tools.mk \
-        constraints/iex_channel.sdc FORCE
-	$(content_stamp)
-
-$(CHANNEL_ECO)/5_2_route.odb: $(STAMPS)/tap-eco-channel.sum
-	$(call tap_eco,$(CHANNEL_ECO)/5_2_1_timing.odb,$(ROOT)/constraints/iex_channel.sdc,\
-	    $(CHANNEL_LIBS_slow),$(CHANNEL_LIBS_fast),$@,$(CHANNEL_DIR)/tap_eco.log,$(SRAM_ADVANCE_WINDOW))
 
 # Fill, final report and GDS, and the names that sign-off reads
 final-channel: $(CHANNEL_DIR)/final.def $(CHANNEL_DIR)/final.gds
@@ -320,7 +328,10 @@ $(TOP_ECO)/5_2_route.odb: $(STAMPS)/eco-top.sum
 	$(call route_eco,$(TOP_RESULTS)/5_2_route.odb,$(ROOT)/constraints/filbert_iex.sdc,\
 	    $(TOP_LIBS_slow),$(TOP_LIBS_fast),$(TOP_ECO)/5_2_route_timing.odb,$(TOP_ECO)/5_1_grt.sdc,\
 	    $(TOP_DIR)/eco.log,$(ECO_ANTENNA_MARGIN_TOP))
-	$(call antenna_eco,$(TOP_ECO)/5_2_route_timing.odb,$@,\
+	$(call route_eco,$(TOP_ECO)/5_2_route_timing.odb,$(ROOT)/constraints/filbert_iex.sdc,\
+	    ,$(TOP_LIBS_fast),$(TOP_ECO)/5_2_route_hold.odb,$(TOP_ECO)/5_1_grt_hold.sdc,\
+	    $(TOP_DIR)/eco_hold.log,,fast,$(ECO_FAST_HOLD_MARGIN_TOP))
+	$(call antenna_eco,$(TOP_ECO)/5_2_route_hold.odb,$@,\
 	    $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(CHANNEL_VIEWS)/iex_channel.lef,\
 	    $(TOP_DIR)/antenna_eco)
 
