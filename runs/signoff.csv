@@ -16,8 +16,10 @@ filbert_iex,synth_cells,42451
 filbert_iex,timed_endpoints,39522
 filbert_iex,wire_length_um,5.18495e+06
 iex_channel,bench_clusters_per_kcycle,2000
-iex_channel,bench_fiducial_loop_cycles,123
-iex_channel,bench_line_latency_cycles,271
+iex_channel,bench_fiducial_loop_cycles,127
+iex_channel,bench_line_latency_cycles,272
+iex_channel,bench_publish_wait_cycles,1
+iex_channel,bench_updates_clusters_per_kcycle,1999.6
 iex_channel,cell_area_um2,652195
 iex_channel,core_area_um2,1.68294e+06
 iex_channel,die_area_um2,1.69686e+06
@@ -26,7 +28,7 @@ iex_channel,exceptions,8
 iex_channel,hold_slack_ns,0.069444
 iex_channel,max_delays_ns,6.45
 iex_channel,period_ns,6.45
-iex_channel,power_mw,47.9106
+iex_channel,power_mw,65.3909
 iex_channel,setup_slack_ns,0.010018
 iex_channel,synth_cells,38369
 iex_channel,timed_endpoints,19306
