@@ -22,6 +22,67 @@ read_sdc $::env(IEX_SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $::env(IEX_DONT_USE)
 
+# Input ports that meet logic
+# Sign-off wants a buffer between every input port and its logic. The
+# repair before the tree can fold a port's buffer into the gate behind it
+# (pix3_tvalid on the top of the flow of commit 6e4aa76), so with
+# IEX_PORT_BUFFERS = 1 such a port gets a buffer again, placed with every
+# other cell held, and its nets are routed before the repair.
+if {[info exists ::env(IEX_PORT_BUFFERS)] && $::env(IEX_PORT_BUFFERS) eq "1"} {
+    set block [ord::get_db_block]
+    set port_nets {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set loads {}
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+                set bare 1
+            }
+        }
+        if {!$bare} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+            -buffer_name port_buffer -net_name port_buffer
+        lappend port_nets $net
+        puts "route_eco: input port [$bterm getName] buffered"
+    }
+    if {[llength $port_nets] > 0} {
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[string match port_buffer* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+                continue
+            }
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+        detailed_placement
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+        global_route -start_incremental
+        foreach net $port_nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -droute_end_iter 64
+    }
+}
+
 # The extraction rules are nominal, and sign-off reads the slow corner with
 # 1.12 times their capacitance, so load and slew limits keep that margin.
 repair_routed_timing \

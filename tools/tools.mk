@@ -130,7 +130,7 @@ define route_eco
 	@IEX_ODB=$(1) IEX_SDC_FILE=$(2) IEX_LIBS_SLOW="$(3)" IEX_LIBS_FAST="$(4)" \
 	IEX_ODB_OUT=$(5) IEX_SDC_OUT=$(6) IEX_DRC_OUT=$(dir $(5))5_route_drc.rpt IEX_DONT_USE="$$(cat $(LIB)/dont_use.txt)" \
 	IEX_SETUP_MARGIN=$(ECO_SETUP_MARGIN) IEX_HOLD_MARGIN=$(if $(10),$(10),$(ECO_HOLD_MARGIN)) \
-	IEX_CAP_MARGIN=$(ECO_CAP_MARGIN) IEX_SLEW_MARGIN=$(ECO_SLEW_MARGIN) IEX_ANTENNA_MARGIN=$(8) IEX_CORNERS="$(9)" \
+	IEX_CAP_MARGIN=$(ECO_CAP_MARGIN) IEX_SLEW_MARGIN=$(ECO_SLEW_MARGIN) IEX_ANTENNA_MARGIN=$(8) IEX_CORNERS="$(9)" IEX_PORT_BUFFERS=$(ECO_PORT_BUFFERS) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYPNR) -threads $(TOOL_THREADS) -exit $(ROOT)/tools/route_eco.tcl > $(7) 2>&1 || { tail -20 $(7); exit 1; }
 	@grep -h "^worst slack\|^tns" $(7)
