@@ -191,9 +191,12 @@ ECO_ANTENNA_MARGIN_TOP := 10
 # The top's long spine wires read up to 0.15 ns worse at sign-off, with 1.12
 # times the nominal capacitance, than in the ECO's nominal reading (two
 # paths at -0.065 and -0.072 ns where the ECO read +0.072 ns), so its setup
-# repair aims that much higher. Private, so that the partition's ECO, when
-# built on the way, keeps its own margin.
-ECO_SETUP_MARGIN_TOP := 0.2
+# repair aims that much higher. On the top of the flow of commit 6e4aa76
+# sign-off read a FIFO bank's enable path, on long heavily loaded wires,
+# 0.265 ns worse (-0.002 against +0.263 ns), so the repair aims 0.3 ns
+# above setup. Private, so that the partition's ECO, when built on the way,
+# keeps its own margin.
+ECO_SETUP_MARGIN_TOP := 0.3
 # The repair pads every end that meets hold narrowly unless its margin is
 # just under zero: at the top, with 0.05 ns, it put 2,795 buffers on 109
 # ends that missed by 3 ps at most (flow of commit b28294f), mostly on scan
@@ -324,6 +327,7 @@ $(STAMPS)/eco-top.sum: $(TOP_RESULTS)/5_2_route.odb tools/route_eco.tcl tools/to
 
 $(TOP_ECO)/5_2_route.odb: private ECO_SETUP_MARGIN = $(ECO_SETUP_MARGIN_TOP)
 $(TOP_ECO)/5_2_route.odb: private ECO_HOLD_MARGIN = $(ECO_HOLD_MARGIN_TOP)
+$(TOP_ECO)/5_2_route.odb: private ECO_PORT_BUFFERS = 1
 $(TOP_ECO)/5_2_route.odb: $(STAMPS)/eco-top.sum
 	$(call route_eco,$(TOP_RESULTS)/5_2_route.odb,$(ROOT)/constraints/filbert_iex.sdc,\
 	    $(TOP_LIBS_slow),$(TOP_LIBS_fast),$(TOP_ECO)/5_2_route_timing.odb,$(TOP_ECO)/5_1_grt.sdc,\
