@@ -119,14 +119,16 @@ Plan review
        holds the tree and its registers in place through that repair, aims
        the taps for routing and trims them on the routed partition
        (runs/sram-clock-advance.rst). On the partition signed off at commit
-       bc285e5 all five banks were inside the window. Open on the repaired
-       partition (flow of commit 7661508): banks 3 and 4 are inside at
-       both corners, and banks 0, 1 and 2 miss by up to 0.165 ns at the
-       slow corner and bank 0 by 0.062 ns at the fast one
-       (``sram_advance`` in ``signoff/pending``); sign-off's hold slack is
-       +0.069 ns. Hold buffers are 0.24% of the partition's cell area and
-       1.23% of the top's, against 2%, since the top's flow takes out
-       those that its routed clocks do not need (runs/top-hold-trim.rst)
+       bc285e5 all five banks were inside the window. On the partition of
+       the flow of commit 6e4aa76, whose tap step sizes up a capture
+       group's clock subtree and moves the earliest registers, banks 0, 1,
+       3 and 4 are inside at both corners and bank 2 at the fast one; open:
+       bank 2 reads 0.887 to 1.201 ns at the slow corner, 0.001 ns late
+       (``sram_advance`` in ``signoff/pending``,
+       runs/publish-relayout.rst). Hold buffers are 0.24% of the
+       partition's cell area and 1.04% of the top's, against 2%, since the
+       top's flow takes out those that its routed clocks do not need
+       (runs/top-hold-trim.rst)
    * - R12
      - A two-cycle sweep start costs a bubble every two lines.
      - medium

@@ -213,3 +213,45 @@ input hold is met by the advance that is there: sign-off's hold slack is
 A clean eight-thread build of the same commit, as continuous integration
 makes it, gave the same DEF and netlist, so the signed-off layout is what
 ``make final-channel`` builds.
+
+After the publish mend
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` at commit daeb84a rebuilt the partition from a clean build
+by the flow of commit 6e4aa76 (``final.def`` sha256 3ab74e2d..., the same as
+the flow's own build beside it) and ran the whole sign-off, in 2,366 s::
+
+   PASS  slack        42 of 42 items passed, 978 s
+   PASS  bench        15 of 15 items passed, 1116 s
+   PASS  coverage     3 of 3 items passed, 1805 s
+   PASS  mutants      2 of 2 items passed, 1935 s
+   PASS  power        4 of 4 items passed, 2302 s
+   PASS  ir           2 of 2 items passed, 2366 s
+   FAIL  record       15 of 18 items passed, 0 s
+         fail listed: 2 figures are not in runs/signoff.csv (--record writes them): bench_publish_wait_cycles, bench_updates_clusters_per_kcycle
+         fail bench_fiducial_loop_cycles: 127, recorded as 123 (within 2.46)
+         fail power_mw: 65.391, recorded as 47.911 (within 0.958)
+   SIGNOFF FAIL iex_channel (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every check but ``record`` passed. ``record`` compares the run's figures
+with ``runs/signoff.csv``, and the bench's new workload segment moved them:
+two new figures, a loop of 127 cycles in the workload run, and 65.39 mW of
+power over a workload that now runs 290 us with five filter updates. The
+figures were renewed with ``--only bench,power,record --record`` (below).
+Setup slack +0.047 ns, hold +0.080 ns, IR drop 0.103%, coverage 99.43% of
+lines and 98.25% of branches, mutants 100% and 100% in control logic.
+
+With ``runs/signoff.csv`` renewed (commit 8de7be9), the whole run from the
+main checkout, on the same layout, in 2,514 s::
+
+   PASS  slack        42 of 42 items passed, 1118 s
+   PASS  lvs          10 of 10 items passed, 1210 s
+   PASS  drc          3 of 3 items passed, 1720 s
+   PASS  power        4 of 4 items passed, 2449 s
+   PASS  ir           2 of 2 items passed, 2514 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS iex_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The figures are those of the first run: setup +0.047 ns, hold +0.080 ns,
+IR drop 0.103% (1.24 mV), 65.39 mW, coverage 99.43% and 98.25%, mutants
+100% and 100%.

@@ -59,3 +59,7 @@ replay-inverters,iex_channel,RTL 2d607b0,6_final,0.037,0.00,0.046,,0,653668,repa
 replay-inverters,filbert_iex,RTL 2d607b0,6_final,0.165,0.00,0.001,,0,916617,repairs-relayout.rst
 eco-margin-0.15,iex_channel,RTL 1690061,6_final,0.017,0.00,0.014,,0,652195,repairs-relayout.rst
 eco-margin-0.15,filbert_iex,RTL 1690061,6_final,0.218,0.00,0.000,,0,958025,repairs-relayout.rst
+input-hold-0.05,filbert_iex,draft of RTL ed09b07,6_final,0.151,0.00,0.038,,0,921294,publish-relayout.rst
+publish-mend,iex_channel,RTL ed09b07,6_final,0.030,0.00,0.051,,0,652143,publish-relayout.rst
+publish-mend,filbert_iex,RTL ed09b07,6_final,0.151,0.00,0.013,,0,983530,publish-relayout.rst
+signoff-repairs,filbert_iex,RTL ed09b07,6_final,0.142,0.00,0.014,,0,984361,publish-relayout.rst

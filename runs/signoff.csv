@@ -1,20 +1,22 @@
 name,figure,value
 filbert_iex,bench_clusters_per_kcycle,2000
-filbert_iex,bench_fiducial_loop_cycles,123
-filbert_iex,bench_line_latency_cycles,271
-filbert_iex,cell_area_um2,958025
+filbert_iex,bench_fiducial_loop_cycles,127
+filbert_iex,bench_line_latency_cycles,272
+filbert_iex,bench_publish_wait_cycles,1
+filbert_iex,bench_updates_clusters_per_kcycle,1999.6
+filbert_iex,cell_area_um2,984361
 filbert_iex,core_area_um2,8.62789e+06
 filbert_iex,die_area_um2,8.657e+06
-filbert_iex,excepted_endpoints,14344
+filbert_iex,excepted_endpoints,14764
 filbert_iex,exceptions,8
-filbert_iex,hold_slack_ns,0.050412
+filbert_iex,hold_slack_ns,0.038403
 filbert_iex,max_delays_ns,26.45
 filbert_iex,period_ns,6.45
-filbert_iex,power_mw,224.759
-filbert_iex,setup_slack_ns,0.163799
-filbert_iex,synth_cells,42451
-filbert_iex,timed_endpoints,39522
-filbert_iex,wire_length_um,5.18495e+06
+filbert_iex,power_mw,310.339
+filbert_iex,setup_slack_ns,0.212554
+filbert_iex,synth_cells,44814
+filbert_iex,timed_endpoints,40788
+filbert_iex,wire_length_um,5.0791e+06
 iex_channel,bench_clusters_per_kcycle,2000
 iex_channel,bench_fiducial_loop_cycles,127
 iex_channel,bench_line_latency_cycles,272

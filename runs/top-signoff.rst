@@ -295,3 +295,32 @@ draw) the crossing run still failed at its first core clock edge: an
 output register that starts high had seen no reset edge yet when the
 bench first sampled ``inten_tvalid``. The bench of commit c9df74d checks
 from the next edge.
+
+After the publish mend
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` at commit daeb84a ran the top's whole sign-off on the top
+of the flow of commit 6e4aa76. It failed ``port_buffers`` (pix3_tvalid),
+setup by 0.002 ns on one FIFO bank enable path, ``levels`` (the partition's
+run had failed ``record``) and ``record`` (runs/publish-relayout.rst). The
+top of the flow of commit 825863d, whose route ECO buffers bare input ports
+and aims 0.3 ns above setup, then passed in 2,330 s, with ``--record``::
+
+   PASS  electrical   19 of 19 items passed, 228 s
+   PASS  slack        45 of 45 items passed, 230 s
+   PASS  lvs          12 of 12 items passed, 1003 s
+   PASS  drc          3 of 3 items passed, 2211 s
+   PASS  mutants      2 of 2 items passed, 2330 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS filbert_iex: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Setup +0.213 ns, hold +0.038 ns, IR drop 0.272% (3.27 mV), 310.34 mW over
+the workload with its updates, clock skew 0.303 ns, coverage 98.90% of
+lines and 97.24% of branches, mutants 100% and 90% in control logic (the
+two survivors of before). The run was made in a work tree without the
+locked limits beside it, where ``lock`` does not apply; ``--only lock``
+passes from the main checkout. ``levels`` read the partition's whole run
+of commit 8de7be9 from the main checkout, whose report and GDS were copied
+beside this run; the two builds' partition DEFs are identical and their
+GDS files differ only in header dates.

@@ -11,7 +11,7 @@ times under the top level (`filbert_iex`).
 
 ![Partition layout, cells and banks](runs/iex_channel_layout.png)
 
-The picture is the partition of the flow of commit 7661508, signed off:
+The picture is the partition of the flow of commit 825863d, signed off:
 five banks in a column on the east side, the lanes and units tinted by
 unit. The top's layout picture, its placement density and the global
 route's congestion map in runs/ come from the same flow. The congestion
@@ -24,55 +24,65 @@ are in [doc/interface.rst](doc/interface.rst), and the review record is
 ## Targets and results
 
 Each figure names its run; runs/ holds their records. RTL is frozen at
-commit caa0cf1. Three changes came after freeze, each with its reason: a
+commit caa0cf1. Four changes came after freeze, each with its reason: a
 copy of the bank select for each row (a951a4d, from a sign-off slack
 report), assertions that wait for the first reset (a5fd26a, from the top's
-failing gatesim; the netlist is unchanged), and five repairs found by
-directed tests at the ports (2d607b0 and 1690061): a pixel input that
-stopped after map lines needing no pixels, a fiducial loop of up to 620
-cycles with short map lines, a table entry measured again after the wrap,
-a loop count 4,096 too low across the counter's wrap, and a cluster at
-x' = -2,048.0 returned as an empty slot. Each repair has a test in the
-bench that fails on the RTL before it. Both levels were laid out again
-from synthesis after the repairs (`runs/repairs-relayout.rst`); the
-layouts come from the flow of commit 7661508. The partition's sign-off
-figures come from its whole run at commit 3e08086, the top's from its
-whole run at commit c914288, both on those layouts (figures in
-`runs/signoff.csv`).
+failing gatesim; the netlist is unchanged), five repairs found by directed
+tests at the ports (2d607b0 and 1690061), and the transform's mend for a
+stream that stopped for 11 cycles at every Kalman publish (ed09b07). Each
+has a test in the bench that fails on the RTL before it. Both levels were
+laid out again from synthesis after the mend, by the flow of commit
+825863d (`runs/publish-relayout.rst`); the partition's layout is the same
+as that of the flow of commit 6e4aa76, byte for byte in its DEF.
 
-Both levels are signed off: `signoff run signoff/iex_channel.toml` ends in
-SIGNOFF PASS (28 checks passed) and `signoff run
-signoff/filbert_iex.toml` in SIGNOFF PASS (29 checks passed). Those runs
-used a work tree with no locked copy of the limits beside it, where the
-`lock` check does not apply; run from this repository's checkout, `signoff
-run --only lock` passes at both levels. The project's own targets that
-sign-off does not measure are not all met: the die area, the top's
-starting utilization, three banks' clock advance and flat timing's hold
-stay open, and the project's equivalence check leaves the top undecided
-(see Open).
+Both levels are signed off on these layouts: `signoff run
+signoff/iex_channel.toml` ends in SIGNOFF PASS (30 checks passed, at commit
+8de7be9 from this checkout) and `signoff run signoff/filbert_iex.toml` in
+SIGNOFF PASS (29 checks passed, at commit 825863d, in a work tree with no
+locked copy of the limits beside it, where `lock` does not apply; run from
+this checkout, `signoff run --only lock` passes at both levels). The top's
+run read the partition's report and GDS of the partition's run; the two
+partition GDS files differ only in their header dates.
+
+`make signoff` does not pass every step in one run yet. It ran whole at
+commit daeb84a, from a clean build, in 1 h 39 min: every project check
+passed (cells, targets, SRAM advance with bank 2 listed, flat timing, scan
+shift, reset check, mutant proofs), and both sign-off steps failed. The
+partition failed `record` alone, since the bench's new segment moved its
+recorded figures. The top failed `record`, `levels` (which needs the
+partition's PASS), `port_buffers` (pix3_tvalid unbuffered) and setup by
+0.002 ns on one FIFO enable path. The records were renewed (8de7be9) and
+the top's route ECO repairs both items (825863d); the whole runs above
+pass after that, but `make signoff` was not run whole again. The
+project's own targets that sign-off does not measure are not all met: the
+die area, the top's starting utilization and bank 2's clock advance stay
+open, and the project's equivalence check leaves the top undecided (see
+Open).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 6.45 ns | partition at sign-off: setup +0.204 ns, recovery +0.010 ns, hold +0.069 ns; top at sign-off: setup +0.164 ns, hold +0.050 ns | partition and top sign-off `slack` |
-| throughput, sustained workload | 2,000 records per 1,000 cycles | 2,000 | bench `+test=workload` |
-| end to end, last pixel of a line to its last record | 320 cycles | 271 | bench `+test=workload` |
-| fiducial loop | 160 cycles | 123, the largest over the fiducial run's segments that meet the bound's conditions, map lines of 1 to 20 beats among them | bench `+test=fiducial` |
-| planned size | about 132,000 cells | synthesis 38,369 a partition; after layout 48,325 a partition and 65,534 at the top | partition sign-off `size`, `make final-channel`, `make final-top` |
-| die | within 7.0 mm2, about 1.2:1, 62% start | 8.657 mm2, 3154.56 x 2744.28 um, 1.150:1, fixed at RTL freeze with scan flops counted; starting utilization after the repairs 61.8% in the partition and 63.3% at the top (both listed in `signoff/pending`) | `doc/plan.rst`, Outline at RTL freeze; `make check-targets` |
+| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 6.45 ns | partition at sign-off: setup +0.047 ns, hold +0.080 ns; top at sign-off: setup +0.213 ns, hold +0.038 ns | partition and top sign-off `slack` |
+| flat timing of the whole hierarchy | setup and hold met in func and shift | setup +0.030 ns (slow, func), hold +0.008 ns (fast, func and shift) | `make flat-timing` |
+| throughput, sustained workload | 2,000 records per 1,000 cycles | 2,000; 1,999.6 through five filter updates, one cycle at each publish | bench `+test=workload` |
+| end to end, last pixel of a line to its last record | 320 cycles | 272 | bench `+test=workload` |
+| fiducial loop | 160 cycles | 129, the largest over the fiducial run's segments that meet the bound's conditions, map lines of 1 to 20 beats among them; 127 through the workload's updates | bench `+test=fiducial`, `+test=workload` |
+| planned size | about 132,000 cells | synthesis 38,369 a partition; after layout 48,329 a partition and 65,099 at the top | partition sign-off `size`, `make final-channel`, `make final-top` |
+| die | within 7.0 mm2, about 1.2:1, 62% start | 8.657 mm2, 3154.56 x 2744.28 um, 1.150:1, fixed at RTL freeze with scan flops counted; starting utilization 61.8% in the partition and 65.1% at the top (both listed in `signoff/pending`) | `doc/plan.rst`, Outline at RTL freeze; `make check-targets` |
 | instances outside the approved list | none | none in the netlists, DEFs and GDS of both levels | `make check-cells` |
-| static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.081% (0.97 mV), fed over all its TopMetal1 pins; top 0.262% (3.15 mV) at the top level alone, fed over all its TopMetal2 pins | partition and top sign-off `ir` |
-| power, workload run | none set | 224.76 mW, each partition at 47.91 mW | sign-off `power` |
-| hold buffers | under 2% of cell area | partition 0.24% (209 buffers); top 1.23% (1,499 buffers) | `make check-targets` |
+| static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.103% (1.24 mV), fed over all its TopMetal1 pins; top 0.272% (3.27 mV) at the top level alone, fed over all its TopMetal2 pins | partition and top sign-off `ir` |
+| power, workload run | none set | 310.34 mW over the workload run with its filter updates, each partition at 65.39 mW | sign-off `power` |
+| hold buffers | under 2% of cell area | partition 0.24% (213 buffers); top 1.04% (1,254 buffers) | `make check-targets` |
 | DRC, LVS, antennas | clean | clean at sign-off at both levels (the top's DRC and LVS take the signed-off partition as a black box; density is not checked) | partition and top sign-off |
-| SRAM clock advance | 0.85 to 1.2 ns slow, 0.37 ns fast | banks 3 and 4 inside at both corners; at the slow corner bank 0 0.732 to 0.972 ns, bank 1 0.870 to 1.365 ns, bank 2 0.885 to 1.354 ns, and at the fast corner bank 0 from 0.308 ns (listed in `signoff/pending`) | `make check-sram-advance` |
-| coverage | 90% of lines and branches | partition 99.43% lines, 98.25% branches; top 98.86% and 96.42% | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 control | partition 100% (30 of 30), control 100% (20 of 20); top 100% (30 of 30), control 85% (17 of 20) in the whole run, and 90% (18 of 20) in a function run at commit bd945b3, whose edges run fills the line-end queue | sign-off `mutants`, `make formal-mutants` |
+| SRAM clock advance | 0.85 to 1.2 ns slow, 0.37 ns fast | banks 0, 1, 3 and 4 inside at both corners (0.856 to 1.157 ns slow, from 0.372 ns fast); bank 2 0.887 to 1.201 ns at the slow corner, 0.001 ns late (listed in `signoff/pending`), and from 0.387 ns fast | `make check-sram-advance` |
+| coverage | 90% of lines and branches | partition 99.43% lines, 98.25% branches; top 98.90% and 97.24% | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 control | partition 100% (30 of 30), control 100% (20 of 20); top 100% (30 of 30), control 90% (18 of 20) | sign-off `mutants`, `make formal-mutants` |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model and the self-checking
-testbench, with a directed test for each of the five repairs; RTL of every
-unit at full size; scan in every flop of both levels, stitched by
+testbench, with a directed test for each of the five repairs and for the
+stream through a Kalman publish; RTL of every unit at full size, the
+stream keeping its rate through a publish; scan in every flop of both levels, stitched by
 location, with a shift simulation through every chain; constraints for the
 func and shift modes at both levels; the approved cell list and its check;
 floorplan, macro, pin, power-grid, clock, route ECO, tap and antenna ECO
@@ -80,7 +90,8 @@ scripts; the partition from synthesis to GDS, signed off by a whole
 `signoff` run; the top from synthesis to GDS, signed off by a whole `signoff` run; both levels'
 figures recorded in `runs/signoff.csv`; the four-state reset check; the
 scan shift simulation, target and floorplan checks on the current
-layouts; hold buffers under 2% of the cell area at both levels. The
+layouts; flat timing of the whole hierarchy in both modes; hold buffers
+under 2% of the cell area at both levels. The
 pending gates are bounded: a timing row of `signoff/pending` waives only
 the checks, slacks and endpoints that it names, the SRAM advance row only
 its banks and bounds, and the equivalence gate takes only an undecided
@@ -90,39 +101,36 @@ Open:
 
 - The die is 8.657 mm2 against 7.0 mm2 (`floorplan_die_area` in
   `signoff/pending`). The design has about 48,300 cells a partition and
-  65,500 at the top after layout, against 27,000 and 24,000 planned, so the
+  65,000 at the top after layout, against 27,000 and 24,000 planned, so the
   cap needs a smaller design, not a tighter floorplan. `LANES` stays at 2:
   one lane would come nearer 132,000 cells but cannot reach the throughput
   goal of 2,000 records per 1,000 cycles.
-- The top's starting utilization is 63.3% against 62% within 1
+- The top's starting utilization is 65.1% against 62% within 1
   (`floorplan_top_utilization`): the repairs added the transform's replay of
-  two beats, sixteen line-end entries and the scheduler's pass state, and
-  the outline stays at its RTL-freeze size.
-- Banks 0, 1 and 2 of the partition miss the SRAM clock advance window by
-  up to 0.165 ns (`sram_advance`, figures in the table above). The tap ECO
-  finds no earlier tree net for bank 0, and the capture registers of banks
-  1 and 2 come up to 0.5 ns after the write address registers, more than
-  the window's 0.35 ns. Sign-off's hold and setup at the banks' pins are
-  met. The 0.15 ns setup margin that the partition's route ECO now keeps,
-  for a reset recovery path that sign-off read 0.117 ns worse than the
-  flow, widened two banks' spread (`runs/repairs-relayout.rst`).
-- Flat timing of the whole hierarchy (`make flat-timing`) meets setup in
-  both modes (+0.016 ns at the slow corner in func) but misses hold at the
-  fast corner by up to 0.021 ns at 26 ends (`flat_timing_hold` in
-  `signoff/pending`), all interface registers: the
-  top's registers behind input ports (`u_cmap_fifo.input_data[101]` the
-  worst), the top's ring node, and the partitions' reset, pixel and ring
-  registers at their pins. The top alone reads hold +0.0001 ns on its own
-  final report, where its route ECO repairs hold to just under zero. The
-  gap between flat and partition-view timing on these paths was not read
-  further.
+  two beats, sixteen line-end entries and the scheduler's pass state, the
+  publish mend 210 flops of kept offsets and products, and the outline
+  stays at its RTL-freeze size.
+- Bank 2 of the partition reads 0.887 to 1.201 ns at the slow corner,
+  0.001 ns past the SRAM clock advance window (`sram_advance`); the other
+  banks, and bank 2 at the fast corner, are inside. Its registers spread
+  0.314 ns, the fast corner's least advance asks for about 0.86 ns at the
+  slow corner, and the smallest step of its tap chain moves the pin 0.024
+  ns at the fast corner. Three attempts missed it, and four more trials
+  were dropped (`runs/publish-relayout.rst`). Sign-off's hold and setup at
+  the banks' pins are met.
+- Map lines of fewer than about 20 beats can end twice before the
+  transform's switch to a new state, and the second end waits for it: a
+  publish among lines of 12 beats cost 10 to 12 cycles in a run of the
+  transform alone. Lines of 20 beats and more lose one cycle at a publish.
 - The project's equivalence check of the top's final netlist (`make
   equiv`) is undecided within its 30-minute budget (`equiv_top` in
-  `signoff/pending`; no answer, not a difference): on the current top it
-  left 9,461 compare points open in a run beside two function runs, whose
-  load slows its search, and on the top before the repairs 163 points of
-  the Kalman multiplier, run alone. Sign-off's own equivalence group passed
-  at both levels. The partition's proof passes (`make equiv`, EQUIVALENT).
+  `signoff/pending`; no answer, not a difference): on the top of the flow
+  of commit 7661508 it left 9,461 compare points open in a run beside two
+  function runs, whose load slows its search, and on the top before the
+  repairs 163 points of the Kalman multiplier, run alone. It was not run on
+  the current top. Sign-off's own equivalence group passed at both levels.
+  The partition's proof passes on the current partition (`make equiv`,
+  EQUIVALENT).
 - The partitions' port registers still see the clock about 1.2 ns after
   the top's registers, so the top's tree does not reach the partitions'
   clock pins early by their insertion delay. The repair closes the paths
@@ -160,7 +168,13 @@ Open:
   run stops after 20 errors, so a run with many failing checks may end
   before it prints its figures; the top node's `INFO` takes its lanes
   field from its own default of 2, not from the partition's `LANES`, so
-  the two must be changed together.
+  the two must be changed together; the tap step's two-corner reading of
+  a gated group's clocks came out up to 0.024 ns later than the advance
+  check's single-corner reading after the timing ECO, not traced; on the
+  final top the route ECO's fast-corner hold pass found hold met (+0.02
+  ns) and kept no buffer, so there it checked rather than repaired; the
+  publish cases of lines shorter than the workload's were probed with a
+  run of the transform alone that is not kept in the project.
 
 ## Building and testing
 
@@ -194,13 +208,15 @@ and is listed in `signoff/pending` (see Open). A miss listed in
 15 cores of commit c3aa9a3, before the repairs, took 123 minutes: the
 function runs about 92, the flow and its checks 23 beside them, the
 proofs 31 after them. The test command was not run whole on the current
-commit here; its parts were: `make ci-flow` on a clean clone of commit
-88f838e passed in 13 minutes and rebuilt both signed-off `final.def`
-files byte for byte (sha256 e105c2da... and e2f85933...), the function
-runs of both levels passed at commit bd945b3, and the cases check, the
-cell and floorplan cases, the mutant proofs, the gate cases and both
-proofs ran on the signed-off layouts (the partition's EQUIVALENT, the
-top's undecided).
+commit here; its parts were: the cases check at commit 8de7be9; the function
+checks within the whole sign-off runs of both levels (bench, coverage and
+mutants); `make ci-flow`'s steps within `make signoff` at commit daeb84a
+and, for the top's layout of commit 825863d, its scan shift, floorplan,
+cell, target and flat timing checks; the cell, floorplan, target, scan,
+reset, SRAM advance, mutant proof and gate cases on the layouts of the
+flow of commit 6e4aa76; early sign-off on its placed DEFs; and the
+partition's equivalence proof (EQUIVALENT). The top's proof was not run on
+the current top.
 
 `make signoff` rebuilds every level from a clean build to GDS, runs the
 `signoff` command on the partition and then the top, and runs the project's
