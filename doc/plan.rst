@@ -284,7 +284,11 @@ beats that it holds and has not yet sent (at most two) and transforms them
 again with the new state. The first new beat is therefore the oldest beat
 not yet sent, is marked ``pos_update`` and needs only the entry that each
 position queue keeps for it, and the next line's new offsets are ready when
-that line starts. The switch costs the stream one cycle. Map lines of fewer
+that line starts. The switch costs the stream one cycle. The filter's
+load of the start state after a core reset is a publish like any other, but
+the transform has no old state then: it takes no beat before its first
+switch, which comes after the load, so every record comes from the start
+state until the next publish. Map lines of fewer
 than about 20 beats can end twice before the switch, and the second end
 waits for it. The map line's end travels to the merger in a queue of sixteen line-end entries,
 so the transform waits when sixteen map lines lie between it and the merger.

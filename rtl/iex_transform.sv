@@ -7,7 +7,8 @@
 // the old staged set kept at the publish. The state switch takes back the
 // (at most two) beats not yet sent and transforms them again with the new
 // state. The first new beat is marked pos_update and never waits behind old
-// ones for queue room, and the next line finds its new set ready.
+// ones for queue room, and the next line finds its new set ready. After a
+// core reset no beat enters before the first switch to the loaded state.
 module iex_transform (
   input  logic         clk,
   input  logic         rst_n,
@@ -414,11 +415,15 @@ module iex_transform (
   assign next_enters = state_switch && output_load && next_exists && (next_line == switch_line || next_by_staged);
   assign next_from_map = replay_next == 2'd0;
 
+  // The filter's reset state is no state: the first switch after a core
+  // reset waits for the filter's load of the start state, which is a publish
+  // like any other. Until that switch no beat enters, and no set worked out
+  // before the load is kept past it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       switch_armed <= 1'b0;
     end else begin
-      switch_armed <= pending && !publish && !switch_armed && switch_fits && staged_ready
+      switch_armed <= loaded && pending && !publish && !switch_armed && switch_fits && staged_ready
                       && engine_line == switch_line + 12'd1;
     end
   end
