@@ -73,3 +73,36 @@ puts "top_global_route: $partition_diodes diodes at partition inputs, $gate_diod
 global_connect
 detailed_placement
 check_placement -verbose
+
+# Reset inputs held
+# rst_n and ring_rst_n climb the lower west channel to the spine. The global
+# route's repair buffers nets ahead of reset pins against crosstalk, but the
+# channel has no room for the buffers, so they were legalized in clumps at
+# its mouth and the wire ran down and back up for each of them. In the top of
+# the flow of commit 48d97fa that grew the path from rst_n to its
+# synchronizer from 7 buffers to 54 and 1.9 ns to 8.0 ns, against a bound of
+# 6.45 ns. The buffers that the placement's repair gave these nets are kept
+# from here on.
+proc ::iex_hold_port_tree {net} {
+    set held 0
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        $inst setDoNotTouch 1
+        incr held
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                incr held [::iex_hold_port_tree [$output getNet]]
+            }
+        }
+    }
+    return $held
+}
+
+foreach port {rst_n ring_rst_n} {
+    set held [::iex_hold_port_tree [[$block findBTerm $port] getNet]]
+    puts "top_global_route: $port keeps its $held buffers"
+}
