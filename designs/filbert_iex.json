@@ -77,7 +77,8 @@
       "+test=ring",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=crossing +period_ns=60"
+      "+test=crossing +period_ns=60",
+      "+test=start_state"
     ]
   },
   "spec": "doc/plan.rst",

@@ -630,7 +630,39 @@ def resets():
     return case
 
 
-RUNS = [workload, fiducial, stalls, edges, registration, phases, ring, resets, crossing]
+# The start state after a core reset, with the ports open from the first
+# ready cycle. With START_LINE = 0 the first map line on nominal line 1 or 0
+# is served by the first sweep, so its first beats enter right after the
+# filter's load. X0_DX of -5.3 pixels pushes the clusters near the west edge
+# off the strip, and the all-zero state would give them intensities.
+
+def start_state():
+    case = Case("start_state")
+    west = [0, 8, 16, 32, 48, 64, 80, 88, 96, 100, 104, 112]
+    for number, first in enumerate((1, 0, 1)):
+        seg = Segment(0, seed=0x5EED0018 + number)
+        top_state(seg, px(-5.3))
+        seg.add_line(first, west + lattice(range(2, 256, 4)), spread)
+        for y in range(first + 1, first + 4):
+            seg.add_line(y, lattice(range(number, 256, 8)), spread)
+        case.add(seg)
+        assert seg.sweeps[0] == iex.first_sweep(0) and seg.top["X0_DX"] & 0xFFFFFFFF == 0xFFAB3333
+        assert all(e[1] == 0 for e in seg.entries)
+
+        # The first beats differ under the all-zero state
+        zero, start = State(), seg.state0()
+        line = seg.lines[0]
+        codes = []
+        for state in (zero, start):
+            positions = [iex.transform(state, line.y, slot[1], slot[2]) for slot in line.slots[:20]]
+            codes.append([iex.intensity(seg.pixels(), 0, xi, yi, seg.sweeps[0]) for xi, yi in positions])
+        x6 = west.index(96)
+        assert codes[1][x6] == iex.CODE_RESERVED and codes[0][x6] != iex.CODE_RESERVED
+        assert all(a != b for a, b in zip(codes[0][x6:], codes[1][x6:]))
+    return case
+
+
+RUNS = [workload, fiducial, stalls, edges, registration, phases, ring, resets, crossing, start_state]
 
 
 def main(names):

@@ -1024,6 +1024,7 @@ task automatic run_test();
     "ring":         test_ring();
     "resets":       test_resets();
     "crossing":     test_crossing();
+    "start_state":  run_segments(5000);
     default:        run_segments(5000);
   endcase
 endtask
