@@ -19,7 +19,8 @@ SIM_RUNS    := "+test=workload" \
                "+test=ring" \
                "+test=resets +seed=1" \
                "+test=resets +seed=2" \
-               "+test=crossing +period_ns=60"
+               "+test=crossing +period_ns=60" \
+               "+test=start_state"
 
 .PHONY: sim sim-one sim-poppy sim-build
 
