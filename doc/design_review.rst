@@ -39,7 +39,9 @@ Plan review
      - bench ``+test=resets``: an access on every port in its first ready
        cycle after each reset; in every run a pixel port takes its first
        64 beats after a core reset without a stall, which fails when a port
-       opens before its partition is ready
+       opens before its partition is ready; bench ``+test=start_state``:
+       every record after a reset comes from the start state, with the
+       first map line on nominal line 0 or 1
    * - R3
      - A table write during a core reset looks taken but is lost; a read
        cannot return within one ``ring_clk`` cycle.
