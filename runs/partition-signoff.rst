@@ -255,3 +255,30 @@ main checkout, on the same layout, in 2,514 s::
 The figures are those of the first run: setup +0.047 ns, hold +0.080 ns,
 IR drop 0.103% (1.24 mV), 65.39 mW, coverage 99.43% and 98.25%, mutants
 100% and 100%.
+
+After the transform's start-state mend (commit 9387ee8)
+--------------------------------------------------------
+
+The mend changes only the top's RTL, so the partition's netlist and layout
+stay those of the flow of commit 6e4aa76 (``final.def`` sha256
+3ab74e2d...). Its sign-off reads the whole RTL and the bench, so it ran
+again, whole, with ``--record``, from a work tree of commit 9387ee8, in
+35 minutes::
+
+   PASS  slack        42 of 42 items passed, 936 s
+   PASS  lvs          10 of 10 items passed, 998 s
+   PASS  bench        15 of 15 items passed, 1774 s
+   PASS  coverage     3 of 3 items passed, 1880 s
+   PASS  gatesim      22 of 22 items passed, 1954 s
+   PASS  mutants      2 of 2 items passed, 2002 s
+   PASS  drc          3 of 3 items passed, 2021 s
+   PASS  power        4 of 4 items passed, 2032 s
+   PASS  ir           2 of 2 items passed, 2082 s
+   SIGNOFF PASS iex_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every figure is that of the run above: setup +0.047 ns, hold +0.080 ns,
+IR drop 0.103% (1.24 mV), 65.39 mW, coverage 99.43% and 98.25%, mutants
+100% and 100%. The run renewed the partition's rows of
+``runs/signoff.csv``, four of which still held an earlier layout's cell
+area, wire length and slacks, which the record check had let pass.
+``lock`` does not apply in a work tree outside the project's own checkout.

@@ -63,3 +63,5 @@ input-hold-0.05,filbert_iex,draft of RTL ed09b07,6_final,0.151,0.00,0.038,,0,921
 publish-mend,iex_channel,RTL ed09b07,6_final,0.030,0.00,0.051,,0,652143,publish-relayout.rst
 publish-mend,filbert_iex,RTL ed09b07,6_final,0.151,0.00,0.013,,0,983530,publish-relayout.rst
 signoff-repairs,filbert_iex,RTL ed09b07,6_final,0.142,0.00,0.014,,0,984361,publish-relayout.rst
+reset-mend,filbert_iex,RTL 48d97fa,6_final,-1.790,-6.38,0.055,,0,994362,reset-start-relayout.rst
+reset-inputs-held,filbert_iex,RTL 48d97fa,6_final,0.222,0.00,0.009,,0,998492,reset-start-relayout.rst

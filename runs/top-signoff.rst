@@ -324,3 +324,39 @@ passes from the main checkout. ``levels`` read the partition's whole run
 of commit 8de7be9 from the main checkout, whose report and GDS were copied
 beside this run; the two builds' partition DEFs are identical and their
 GDS files differ only in header dates.
+
+After the transform's start-state mend (commit 9387ee8)
+--------------------------------------------------------
+
+The top was laid out again from synthesis on the mended RTL with the flow
+of commit 53d5440, which holds the reset inputs' buffers from the global
+route on (``runs/reset-start-relayout.rst``), by ``make final-top`` at
+eight threads: 65,386 cells, setup +0.222 ns and hold +0.009 ns in the
+final stage report, no router violation (``final.def`` sha256
+87ac95b5..., ``final.gds`` 197cc2a2...). The partition's run of the same
+tree (``runs/partition-signoff.rst``) stood beside it in the build folder.
+``signoff run signoff/filbert_iex.toml -j 12 --record`` ran whole from a
+work tree of commit 9387ee8 and took 42 minutes::
+
+   PASS  equiv        6 of 6 items passed, 162 s
+   PASS  slack        45 of 45 items passed, 863 s
+   PASS  lvs          12 of 12 items passed, 1102 s
+   PASS  bench        16 of 16 items passed, 1322 s
+   PASS  coverage     3 of 3 items passed, 1786 s
+   PASS  gatesim      24 of 24 items passed, 1849 s
+   PASS  power        4 of 4 items passed, 1880 s
+   PASS  ir           2 of 2 items passed, 1959 s
+   PASS  mutants      2 of 2 items passed, 2464 s
+           note: survivor 91 (control): rtl/iex_position_queue.sv:80: u_channel0.u_position_queue.pin_update stuck at 1
+           note: survivor 107 (control): rtl/iex_fiducial_centroid.sv:60: u_channel3.u_fiducial_centroid.held_valid is never reset
+   PASS  drc          3 of 3 items passed, 2506 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS filbert_iex: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Setup is +0.174 ns and hold +0.029 ns. Power is 311.03 mW over the
+workload run, IR drop 0.122% (1.47 mV) at the top level alone, clock skew
+0.309 ns, coverage 98.90% of lines and 97.24% of branches with the new
+start-state run, mutants 30 of 30 and control 18 of 20, the two survivors
+that ``make formal-mutants`` proves harmless. ``levels`` read the
+partition's run of the same tree, on the same GDS. ``lock`` does not apply
+in the work tree.

@@ -11,11 +11,11 @@ times under the top level (`filbert_iex`).
 
 ![Partition layout, cells and banks](runs/iex_channel_layout.png)
 
-The picture is the partition of the flow of commit 825863d, signed off:
-five banks in a column on the east side, the lanes and units tinted by
-unit. The top's layout picture, its placement density and the global
-route's congestion map in runs/ come from the same flow. The congestion
-map of an earlier route, before the FIFO rows moved, is kept beside them.
+The picture is the partition of the flow of commit 6e4aa76: five banks in
+a column on the east side, the lanes and units tinted by unit. The top's
+layout picture, its placement density and the global route's congestion
+map in runs/ come from the flow of commit 53d5440. The congestion map of
+an earlier route, before the FIFO rows moved, is kept beside them.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review record is
@@ -24,54 +24,43 @@ are in [doc/interface.rst](doc/interface.rst), and the review record is
 ## Targets and results
 
 Each figure names its run; runs/ holds their records. RTL is frozen at
-commit caa0cf1. Four changes came after freeze, each with its reason: a
+commit caa0cf1. Five changes came after freeze, each with its reason: a
 copy of the bank select for each row (a951a4d, from a sign-off slack
 report), assertions that wait for the first reset (a5fd26a, from the top's
 failing gatesim; the netlist is unchanged), five repairs found by directed
-tests at the ports (2d607b0 and 1690061), and the transform's mend for a
-stream that stopped for 11 cycles at every Kalman publish (ed09b07). Each
-has a test in the bench that fails on the RTL before it. Both levels were
-laid out again from synthesis after the mend, by the flow of commit
-825863d (`runs/publish-relayout.rst`); the partition's layout is the same
-as that of the flow of commit 6e4aa76, byte for byte in its DEF.
+tests at the ports (2d607b0 and 1690061), the transform's mend for a
+stream that stopped for 11 cycles at every Kalman publish (ed09b07), and
+its mend for the first records after a core reset, which came from the
+filter's all-zero reset state instead of the start state (48d97fa). Each
+has a test in the bench that fails on the RTL before it. The top was laid
+out again from synthesis after the last mend, by the flow of commit
+53d5440 (`runs/reset-start-relayout.rst`). The partition's netlist and
+layout are those of the flow of commit 6e4aa76, byte for byte in its DEF.
 
-Both levels are signed off on these layouts: `signoff run
-signoff/iex_channel.toml` ends in SIGNOFF PASS (30 checks passed, at commit
-8de7be9 from this checkout) and `signoff run signoff/filbert_iex.toml` in
-SIGNOFF PASS (29 checks passed, at commit 825863d, in a work tree with no
-locked copy of the limits beside it, where `lock` does not apply; run from
-this checkout, `signoff run --only lock` passes at both levels). The top's
-run read the partition's report and GDS of the partition's run; the two
-partition GDS files differ only in their header dates.
-
-`make signoff` does not pass every step in one run yet. It ran whole at
-commit daeb84a, from a clean build, in 1 h 39 min: every project check
-passed (cells, targets, SRAM advance with bank 2 listed, flat timing, scan
-shift, reset check, mutant proofs), and both sign-off steps failed. The
-partition failed `record` alone, since the bench's new segment moved its
-recorded figures. The top failed `record`, `levels` (which needs the
-partition's PASS), `port_buffers` (pix3_tvalid unbuffered) and setup by
-0.002 ns on one FIFO enable path. The records were renewed (8de7be9) and
-the top's route ECO repairs both items (825863d); the whole runs above
-pass after that, but `make signoff` was not run whole again. The
-project's own targets that sign-off does not measure are not all met: the
-die area, the top's starting utilization and bank 2's clock advance stay
-open, and the project's equivalence check leaves the top undecided (see
-Open).
+The design is not signed off, since three targets stay listed in
+`signoff/pending`, each with its best figure and cause: the die area, the
+top's starting utilization and bank 2's SRAM clock advance (see Open).
+The sign-off command passes at both levels on these layouts: `signoff run
+signoff/iex_channel.toml` ends in SIGNOFF PASS (28 checks passed) and
+`signoff run signoff/filbert_iex.toml` in SIGNOFF PASS (29 checks
+passed), both whole with `--record` at commit 9387ee8, in a work tree where
+`lock` does not apply. `make signoff` has not been run whole on this
+commit yet. The equivalence proofs of both final netlists pass (`make
+equiv`, EQUIVALENT at both levels).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 6.45 ns | partition at sign-off: setup +0.047 ns, hold +0.080 ns; top at sign-off: setup +0.213 ns, hold +0.038 ns | partition and top sign-off `slack` |
-| flat timing of the whole hierarchy | setup and hold met in func and shift | setup +0.030 ns (slow, func), hold +0.008 ns (fast, func and shift) | `make flat-timing` |
+| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 6.45 ns | partition at sign-off: setup +0.047 ns, hold +0.080 ns; top at sign-off: setup +0.174 ns, hold +0.029 ns | partition and top sign-off `slack` |
+| flat timing of the whole hierarchy | setup and hold met in func and shift | setup +0.030 ns (slow, func), hold +0.016 ns (fast, func and shift) | `make flat-timing` |
 | throughput, sustained workload | 2,000 records per 1,000 cycles | 2,000; 1,999.6 through five filter updates, one cycle at each publish | bench `+test=workload` |
 | end to end, last pixel of a line to its last record | 320 cycles | 272 | bench `+test=workload` |
 | fiducial loop | 160 cycles | 129, the largest over the fiducial run's segments that meet the bound's conditions, map lines of 1 to 20 beats among them; 127 through the workload's updates | bench `+test=fiducial`, `+test=workload` |
-| planned size | about 132,000 cells | synthesis 38,369 a partition; after layout 48,329 a partition and 65,099 at the top | partition sign-off `size`, `make final-channel`, `make final-top` |
-| die | within 7.0 mm2, about 1.2:1, 62% start | 8.657 mm2, 3154.56 x 2744.28 um, 1.150:1, fixed at RTL freeze with scan flops counted; starting utilization 61.8% in the partition and 65.1% at the top (both listed in `signoff/pending`) | `doc/plan.rst`, Outline at RTL freeze; `make check-targets` |
+| planned size | about 132,000 cells | synthesis 38,369 a partition and 45,153 at the top; after layout 48,329 a partition and 65,386 at the top | partition sign-off `size`, `make final-channel`, `make final-top` |
+| die | within 7.0 mm2, about 1.2:1, 62% start | 8.657 mm2, 3154.56 x 2744.28 um, 1.150:1, fixed at RTL freeze with scan flops counted; starting utilization 61.8% in the partition and 65.3% at the top (both listed in `signoff/pending`) | `doc/plan.rst`, Outline at RTL freeze; `make check-targets` |
 | instances outside the approved list | none | none in the netlists, DEFs and GDS of both levels | `make check-cells` |
-| static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.103% (1.24 mV), fed over all its TopMetal1 pins; top 0.272% (3.27 mV) at the top level alone, fed over all its TopMetal2 pins | partition and top sign-off `ir` |
-| power, workload run | none set | 310.34 mW over the workload run with its filter updates, each partition at 65.39 mW | sign-off `power` |
-| hold buffers | under 2% of cell area | partition 0.24% (213 buffers); top 1.04% (1,254 buffers) | `make check-targets` |
+| static IR drop (2.0% partition, 1.0% top) | 3% a rail | partition 0.103% (1.24 mV), fed over all its TopMetal1 pins; top 0.122% (1.47 mV) at the top level alone, fed over all its TopMetal2 pins | partition and top sign-off `ir` |
+| power, workload run | none set | 311.03 mW over the workload run with its filter updates, each partition at 65.39 mW | sign-off `power` |
+| hold buffers | under 2% of cell area | partition 0.24% (213 buffers); top 1.40% (1,749 buffers) | `make check-targets` |
 | DRC, LVS, antennas | clean | clean at sign-off at both levels (the top's DRC and LVS take the signed-off partition as a black box; density is not checked) | partition and top sign-off |
 | SRAM clock advance | 0.85 to 1.2 ns slow, 0.37 ns fast | banks 0, 1, 3 and 4 inside at both corners (0.856 to 1.157 ns slow, from 0.372 ns fast); bank 2 0.887 to 1.201 ns at the slow corner, 0.001 ns late (listed in `signoff/pending`), and from 0.387 ns fast | `make check-sram-advance` |
 | coverage | 90% of lines and branches | partition 99.43% lines, 98.25% branches; top 98.90% and 97.24% | sign-off `coverage` |
@@ -80,15 +69,18 @@ Open).
 ## What is closed and what is open
 
 Closed: the specification, the reference model and the self-checking
-testbench, with a directed test for each of the five repairs and for the
-stream through a Kalman publish; RTL of every unit at full size, the
-stream keeping its rate through a publish; scan in every flop of both levels, stitched by
+testbench, with a directed test for each of the five repairs, for the
+stream through a Kalman publish and for the start state after a core
+reset; RTL of every unit at full size, the stream keeping its rate through
+a publish and every record after a core reset coming from the start
+state; scan in every flop of both levels, stitched by
 location, with a shift simulation through every chain; constraints for the
 func and shift modes at both levels; the approved cell list and its check;
 floorplan, macro, pin, power-grid, clock, route ECO, tap and antenna ECO
-scripts; the partition from synthesis to GDS, signed off by a whole
-`signoff` run; the top from synthesis to GDS, signed off by a whole `signoff` run; both levels'
-figures recorded in `runs/signoff.csv`; the four-state reset check; the
+scripts; the partition from synthesis to GDS, passing a whole `signoff`
+run; the top from synthesis to GDS, passing a whole `signoff`
+run; both levels' figures recorded in `runs/signoff.csv`; the equivalence
+proofs of both final netlists; the four-state reset check; the
 scan shift simulation, target and floorplan checks on the current
 layouts; flat timing of the whole hierarchy in both modes; hold buffers
 under 2% of the cell area at both levels. The
@@ -105,7 +97,7 @@ Open:
   cap needs a smaller design, not a tighter floorplan. `LANES` stays at 2:
   one lane would come nearer 132,000 cells but cannot reach the throughput
   goal of 2,000 records per 1,000 cycles.
-- The top's starting utilization is 65.1% against 62% within 1
+- The top's starting utilization is 65.3% against 62% within 1
   (`floorplan_top_utilization`): the repairs added the transform's replay of
   two beats, sixteen line-end entries and the scheduler's pass state, the
   publish mend 210 flops of kept offsets and products, and the outline
@@ -122,15 +114,6 @@ Open:
   transform's switch to a new state, and the second end waits for it: a
   publish among lines of 12 beats cost 10 to 12 cycles in a run of the
   transform alone. Lines of 20 beats and more lose one cycle at a publish.
-- The project's equivalence check of the top's final netlist (`make
-  equiv`) is undecided within its 30-minute budget (`equiv_top` in
-  `signoff/pending`; no answer, not a difference): on the top of the flow
-  of commit 7661508 it left 9,461 compare points open in a run beside two
-  function runs, whose load slows its search, and on the top before the
-  repairs 163 points of the Kalman multiplier, run alone. It was not run on
-  the current top. Sign-off's own equivalence group passed at both levels.
-  The partition's proof passes on the current partition (`make equiv`,
-  EQUIVALENT).
 - The partitions' port registers still see the clock about 1.2 ns after
   the top's registers, so the top's tree does not reach the partitions'
   clock pins early by their insertion delay. The repair closes the paths
@@ -144,11 +127,16 @@ Open:
   changes the value its one use reads (for `pin_update`, given the top's
   sender), and sign-off still counts them as survivors (18 of 20). The
   partition has no survivor.
-- Weaknesses: the partition's clock tree came out of buffers alone on the
+- Weaknesses: the top's reset inputs keep the buffers that the
+  placement's repair gave them from the global route on, since the global
+  route's crosstalk repair and the route ECO strung up to 54 of them on
+  `rst_n` at the channel's mouth; held buffers are not resized, the repair's crosstalk
+  warning on those nets stands, and sign-off has no noise check; in the
+  first top on the mended RTL the transform's path from `switch_armed`
+  also missed setup by 0.124 ns and met in the next run unchanged, not
+  traced (`runs/reset-start-relayout.rst`); the partition's clock tree came out of buffers alone on the
   repaired netlist until the inverters were named, and what makes the
-  tree builder choose that (CTS-0934) was not found; the top of the last
-  layout has 3,141 cells more than the one before it on nearly the same
-  netlist, not traced; an off-strip table entry now holds back the entries
+  tree builder choose that (CTS-0934) was not found; an off-strip table entry now holds back the entries
   behind it until the scan reaches it, which the table's order in y makes
   harmless; the top's hold trim (0.1 ns of hold and 0.3 ns of setup kept)
   was judged on one trial, and its cause is reasoned from counts, not
@@ -171,7 +159,7 @@ Open:
   the two must be changed together; the tap step's two-corner reading of
   a gated group's clocks came out up to 0.024 ns later than the advance
   check's single-corner reading after the timing ECO, not traced; on the
-  final top the route ECO's fast-corner hold pass found hold met (+0.02
+  final top the route ECO's fast-corner hold pass found hold met (+0.014
   ns) and kept no buffer, so there it checked rather than repaired; the
   publish cases of lines shorter than the workload's were probed with a
   run of the transform alone that is not kept in the project.
@@ -201,22 +189,17 @@ GDS through the route ECO (`make ci-flow`, side by side with the two
 function runs), with the SRAM advance, target,
 scan shift and reset checks and their bad inputs, and early sign-off.
 Last, on its own since its search slows down under load, it runs the
-equivalence proofs of both final netlists against the RTL (`make equiv`):
-the partition's is proven, and the top's stays undecided within its budget
-and is listed in `signoff/pending` (see Open). A miss listed in
+equivalence proofs of both final netlists against the RTL (`make equiv`),
+both proven. A miss listed in
 `signoff/pending` is reported there and does not stop it. A clean run on
 15 cores of commit c3aa9a3, before the repairs, took 123 minutes: the
 function runs about 92, the flow and its checks 23 beside them, the
 proofs 31 after them. The test command was not run whole on the current
-commit here; its parts were: the cases check at commit 8de7be9; the function
-checks within the whole sign-off runs of both levels (bench, coverage and
-mutants); `make ci-flow`'s steps within `make signoff` at commit daeb84a
-and, for the top's layout of commit 825863d, its scan shift, floorplan,
-cell, target and flat timing checks; the cell, floorplan, target, scan,
-reset, SRAM advance, mutant proof and gate cases on the layouts of the
-flow of commit 6e4aa76; early sign-off on its placed DEFs; and the
-partition's equivalence proof (EQUIVALENT). The top's proof was not run on
-the current top.
+commit here. Its parts were run on the same RTL, bench and layouts: the cases check;
+the function checks within the whole sign-off runs of both levels (bench,
+coverage and mutants); the cell, floorplan, target, SRAM advance, scan shift, reset, mutant
+proof and flat timing checks, without their bad-input cases; and both
+equivalence proofs (EQUIVALENT).
 
 `make signoff` rebuilds every level from a clean build to GDS, runs the
 `signoff` command on the partition and then the top, and runs the project's
