@@ -44,8 +44,14 @@ The sign-off command passes at both levels on these layouts: `signoff run
 signoff/iex_channel.toml` ends in SIGNOFF PASS (28 checks passed) and
 `signoff run signoff/filbert_iex.toml` in SIGNOFF PASS (29 checks
 passed), both whole with `--record` at commit 9387ee8, in a work tree where
-`lock` does not apply. `make signoff` has not been run whole on this
-commit yet. The equivalence proofs of both final netlists pass (`make
+`lock` does not apply. `make signoff` ran whole at commit 35c6fef from a
+clean clone of this repository and passed every step in 1 h 26 min: it
+rebuilt both levels to the same DEF files, byte for byte, ended in SIGNOFF
+PASS at the partition (30 checks, `lock` and `record` among them) and at
+the top (31 checks, with `levels`), with the same figures, and passed the
+project's own checks (cells, targets and SRAM advance with their listed
+rows, flat timing, scan shift, reset check, mutant proofs). The commits
+after 35c6fef change only the README and runs/. The equivalence proofs of both final netlists pass (`make
 equiv`, EQUIVALENT at both levels).
 
 | target | limit | measured | run |
